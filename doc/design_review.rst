@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each row below is a fault
+that was shown with a failing case, the fix that the design carries, and the
+test or run that covers it. Rows R13 to R17 come from a second reading of the
+plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Enable registers that reset to 0 give a gated region no clock during
+       ``core_rst_n``, so its synchronous reset never lands and a partition's
+       FIFO read pointer keeps a power-up value.
+     - Every enable register resets to 1. A partition's region is forced
+       open while either of its resets is asserted. The sequencer closes idle
+       regions after reset. The minimum reset length (100 ns) covers the
+       synchronizer, the enable register and two gated edges.
+     - Testbench reset runs (see the verification plan); four-state reset
+       simulation (pending)
+   * - R2
+     - high
+     - An enable register clocked at its trunk tap is about 200 ps early,
+       against 100 ps of skew block-wide and 80 ps per region.
+     - Enable registers are ordinary balanced leaves beside their gates. The
+       enable path pays the gate's early clock.
+     - Trunk report (pending, clock tree not built yet)
+   * - R3
+     - high
+     - A fit kept in the calibration's own element units is wrong for a
+       sounding at another start or comb (2.3 bins at comb 4 for a 100 ns
+       delay).
+     - The fit is referred to subcarrier 0 and unit spacing with the
+       calibration's start and comb. The terms are converted at each arm. A
+       sounding outside the calibrated span is flagged.
+     - Model self-test; testbench calibration then sounding at start 1,023
+       comb 4 and the reverse
+   * - R4
+     - medium
+     - A short symbol, a panel reset or a symbol that never comes leaves the
+       capture writer waiting for ever.
+     - FIFO entries carry last, short and late flags, the panel reset is
+       carried into ``core_clk`` and the sequencer has a time-out.
+     - Testbench short, reset and missing-symbol runs
+   * - R5
+     - medium
+     - A full-scale element rotated by 45 degrees does not fit 16 bits, and
+       four full-scale lanes overflow a 32-bit bin.
+     - The rotator's gain constant folds in 1/sqrt(2), and every IFFT stage
+       scales by 1/2 with rounding and saturation.
+     - Model self-test; testbench full-scale case
+   * - R6
+     - medium
+     - A descriptor accepted after its symbol began makes that panel wait a
+       slot, and the wait is not in the cycle budget.
+     - A partition whose armed symbol has begun answers late at once. The
+       occasion is counted from the armed symbol's first element. The
+       descriptor's lead time is 256 core cycles.
+     - Testbench late-descriptor run; ``occasion_cycles`` figure
+   * - R7
+     - medium
+     - A reset on the bus flops puts logic in the bus stages and drives
+       ``bus_out`` low during a reset of this block alone.
+     - Data registers, FIFO storage and the bus stages have no reset.
+     - Bus check in every cycle of every testbench run
+   * - R8
+     - medium
+     - Upright memories under the bus need 788 to 906 M6 tracks against
+       about 840.
+     - The bus passes beside the memory band, and the floorplan keeps every
+       vertical cut under 70% of M4 and M6 tracks.
+     - Floorplan derivation; global route (pending)
+   * - R9
+     - medium
+     - The top's own 18,000 cells do not cover the bus, 16 multipliers, the
+       vectoring CORDIC and memory hold buffers.
+     - The floorplan carries the top at up to 30,000 cells. The first
+       synthesis sets the figure.
+     - Cell counts in the run table
+   * - R10
+     - medium
+     - Point feeds 50 um apart give the top about 3% of static drop, above a
+       2% share.
+     - The 3% is shared as 0.75% in a partition and 2.25% at the top. Feeds
+       are pad areas.
+     - Static drop at the floorplan (pending)
+   * - R11
+     - medium
+     - One boundary register in the pop loop fills all eight FIFO entries at
+       comb 1, and the picker drops elements.
+     - The read side pops into its own output register and the top takes
+       every entry when offered.
+     - Testbench comb-1 run with a fast panel clock
+   * - R12
+     - high
+     - A reset that falls just before an edge lets a port accept a beat that
+       the reset then clears.
+     - Ready and valid outputs are gated by the same registered reset that
+       clears the logic behind them (see R15).
+     - Testbench reset-in-transfer run
+   * - R13
+     - high
+     - ASAP7 fins run one way, so a memory placed R90 cannot be built. Upright
+       capture memories over the partitions leave no room for the banks in
+       the planned band.
+     - Macros are placed R0, R180, MX or MY only. The capture memories stand
+       upright above their partitions, and the banks and logic sit between
+       them.
+     - Floorplan check script
+   * - R14
+     - high
+     - A capture abandoned by time-out, or by ``core_rst_n`` alone, stays
+       armed, and its last entries are taken as the next occasion's.
+     - A timed-out panel is disarmed by a commit, ``core_rst_n`` disarms
+       every picker, and each FIFO entry carries the tag of its arm, so the
+       capture writer drops entries of an older arm.
+     - Testbench abandoned-capture run
+   * - R15
+     - high
+     - A reset asserted asynchronously into running synchronous logic and
+       ports can leave state and the neighbour disagreeing.
+     - Assertion is synchronized too, in every destination domain. The same
+       registered reset clears the logic and gates the port's ready and
+       valid. Its latency is in the minimum reset length.
+     - Testbench reset-in-transfer run
+   * - R16
+     - medium
+     - A calibration with one failed panel replaces that panel's good terms,
+       and later soundings are not flagged.
+     - A panel keeps new terms only when its calibration capture ended
+       without a flag.
+     - Testbench failed-calibration run
+   * - R17
+     - medium
+     - The first path just before the window's zero wraps to bin 255, and the
+       search reports the next echo.
+     - The search window is signed, from bin -32 to bin +223, neighbours are
+       taken modulo 256, and the delay is signed.
+     - Model self-test; testbench negative-delay case
