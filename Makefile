@@ -1,0 +1,146 @@
+# Lovebird-TDOA build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD_ROOT ?= build
+LEVELS := tdoa_panel tdoa_top
+STAGES := floorplan pdn scan place cts route finish
+CORNERS := SS TT FF
+
+# Stage that each stage reads
+PREVIOUS_floorplan := synth
+PREVIOUS_pdn := floorplan
+PREVIOUS_scan := pdn
+PREVIOUS_place := scan
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_finish := route
+
+# Sources
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_PANEL := $(sort $(wildcard rtl/panel/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_tdoa_panel := $(RTL_COMMON) $(RTL_PANEL)
+RTL_tdoa_top := $(RTL_COMMON) $(RTL_PANEL) $(RTL_TOP)
+
+CLOCKS_tdoa_panel := core_clk pnl_clk ring_clk
+CLOCKS_tdoa_top := core_clk pnl_clk0 pnl_clk1 pnl_clk2 pnl_clk3 ring_clk
+
+# Every file in flow/ that is neither a stage nor a level's settings is
+# read by every stage.
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES) abstract))
+LEVEL_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LEVELS)))
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) $(LEVEL_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+
+# A stage is redone when the content of its inputs changes, not their
+# dates. Its key file holds a hash of its input files, of the words given
+# and of the key of the stage before it, and is rewritten only when that
+# hash changes. The stage's output depends on the key file alone.
+#
+# key FILE, INPUTS, WORDS
+define key
+$(shell mkdir -p $(dir $(1)) && \
+  hash=$$( { echo '$(3)'; sha256sum $(2) 2>&1; } | sha256sum | cut -c1-64) && \
+  { [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); })
+endef
+
+# Keys of one level. The top's synthesis reads the partition's timing
+# view, so its key follows the partition's abstract.
+define level_keys
+$(call key,$(BUILD_ROOT)/$(1)/synth.key,$(RTL_$(1)) tools/synth.tcl $(wildcard constraints/$(1).*sdc) \
+  $(if $(filter tdoa_top,$(1)),$(BUILD_ROOT)/tdoa_panel/abstract.key),$(SYNTH_SCRIPT) $(SYNTH_VERSION) $(SYNTH_EFFORT))
+$(call key,$(BUILD_ROOT)/$(1)/floorplan.key,$(BUILD_ROOT)/$(1)/synth.key flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
+$(foreach stage,$(filter-out floorplan,$(STAGES)),\
+  $(call key,$(BUILD_ROOT)/$(1)/$(stage).key,$(BUILD_ROOT)/$(1)/$(PREVIOUS_$(stage)).key flow/$(stage).tcl,))
+$(call key,$(BUILD_ROOT)/$(1)/abstract.key,$(BUILD_ROOT)/$(1)/place.key flow/abstract.tcl,)
+$(call key,$(BUILD_ROOT)/$(1)/netlist.key,$(BUILD_ROOT)/$(1)/place.key scripts/write_netlist.tcl,)
+$(call key,$(BUILD_ROOT)/$(1)/equivalence.key,$(BUILD_ROOT)/$(1)/netlist.key tools/equivalence_job.py tools/tools.mk,$(EQUIV_VERSION))
+endef
+
+# Synthesis, netlist and equivalence of one level
+define level_rules
+$(BUILD_ROOT)/$(1)/synth.v: $(BUILD_ROOT)/$(1)/synth.key $(if $(filter tdoa_top,$(1)),| $(BUILD_ROOT)/tdoa_panel/abstract.done)
+	@echo "== $(1): synthesis"
+	rm -rf $(BUILD_ROOT)/$(1)/stages
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SDC=constraints/$(1).func.sdc \
+	  RTL_FILES="$(RTL_$(1))" $(SYNTH_SCRIPT) > $(BUILD_ROOT)/$(1)/synth.log 2>&1 || \
+	  { tail -40 $(BUILD_ROOT)/$(1)/synth.log; exit 1; }
+	grep -h "^synth:" $(BUILD_ROOT)/$(1)/synth.log
+
+$(BUILD_ROOT)/$(1)/place.v: $(BUILD_ROOT)/$(1)/netlist.key | $(BUILD_ROOT)/$(1)/place.odb
+	@echo "== $(1): netlist of the placed design"
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) STAGE=place $(PNR) scripts/write_netlist.tcl > $(BUILD_ROOT)/$(1)/place_netlist.log 2>&1 || \
+	  { tail -20 $(BUILD_ROOT)/$(1)/place_netlist.log; exit 1; }
+
+$(BUILD_ROOT)/$(1)/equivalence.pass: $(BUILD_ROOT)/$(1)/equivalence.key | $(BUILD_ROOT)/$(1)/place.v
+	@echo "== $(1): equivalence of the placed netlist with the RTL"
+	rm -f $$@
+	$(call equivalence,$(1),$(BUILD_ROOT)/$(1)/place.v,$(BUILD_ROOT)/$(1)/equivalence,$(CLOCKS_$(1)),$(RTL_$(1)),$(BUILD_ROOT)/$(1)/stages)
+	touch $$@
+
+$(BUILD_ROOT)/$(1)/abstract.done: $(BUILD_ROOT)/$(1)/abstract.key | $(BUILD_ROOT)/$(1)/place.odb
+	rm -f $$@
+	for corner in $(CORNERS); do \
+	  echo "== $(1): abstract and $$$$corner timing view"; \
+	  LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) CORNER=$$$$corner $(PNR) flow/abstract.tcl > $(BUILD_ROOT)/$(1)/abstract_$$$$corner.log 2>&1 || \
+	    { tail -20 $(BUILD_ROOT)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+
+.PHONY: $(1)-synth $(1)-equivalence $(1)-abstract
+$(1)-synth: $(BUILD_ROOT)/$(1)/synth.v
+$(1)-equivalence: $(BUILD_ROOT)/$(1)/equivalence.pass
+$(1)-abstract: $(BUILD_ROOT)/$(1)/abstract.done
+endef
+
+# Place and route stage: LEVEL, STAGE
+define stage_rule
+$(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).key | $(BUILD_ROOT)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(PREVIOUS_$(2)).odb)
+	@echo "== $(1): $(2)"
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 || \
+	  { tail -40 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\].* not found" $(BUILD_ROOT)/$(1)/$(2).log || \
+	  { echo "$(1) $(2): a constraint matches nothing"; rm -f $(BUILD_ROOT)/$(1)/$(2).odb; exit 1; }
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD_ROOT)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_keys,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# Targets over both levels
+.PHONY: all synth ci-flow signoff clean
+all: synth
+
+synth: $(addsuffix -synth,$(LEVELS))
+
+# The partition through global placement, then its placed netlist against the RTL
+ci-flow: tdoa_panel-equivalence
+
+# Each level through the stages that exist, then the sign-off command.
+# A missing stage script or configuration fails the target by name.
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  last=synth; \
+	  for stage in $(STAGES); do [ -f flow/$$stage.tcl ] || break; last=$$stage; done; \
+	  $(MAKE) --no-print-directory $$level-$$last || status=1; \
+	  if [ $$last != finish ]; then \
+	    echo "signoff: $$level stops after $$last, the next stage has no script"; status=1; \
+	  elif [ ! -f signoff/$$level.toml ]; then \
+	    echo "signoff: signoff/$$level.toml is missing"; status=1; \
+	  else \
+	    signoff run -j $(THREADS) signoff/$$level.toml || status=1; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "signoff: every level passed" || echo "signoff: FAIL"; \
+	exit $$status
+
+clean:
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
