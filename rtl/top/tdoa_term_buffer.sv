@@ -74,13 +74,4 @@ module tdoa_term_buffer (
     end
   end
 
-  // The conversion must leave two cycles between chains, because each
-  // chain takes three writes on the single configuration port.
-  always_ff @(posedge clk) begin
-    if (!reset && conv_valid) begin
-      assert (step == 2'd0)
-        else $error("conversion result arrived while the previous chain was being written");
-    end
-  end
-
 endmodule

@@ -187,7 +187,15 @@ module tdoa_top (
   logic                 copy_valid;
   logic [80:0]          copy_data;
 
-  assign scan_out = '0;
+  // Scan outputs
+  // The top's own chains are stitched after placement and the partitions'
+  // inside each partition, so the RTL ties the first five low and passes
+  // the partitions' outputs through.
+  assign scan_out[4:0] = '0;
+  assign scan_out[7:5] = panel_scan_out[0];
+  assign scan_out[10:8] = panel_scan_out[1];
+  assign scan_out[13:11] = panel_scan_out[2];
+  assign scan_out[16:14] = panel_scan_out[3];
 
   // Reset synchronizers
   tdoa_reset_sync u_core_reset_sync (
