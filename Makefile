@@ -144,3 +144,11 @@ signoff:
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
+
+# Four-state reset simulation and scan flush
+.PHONY: fourstate scan-flush
+fourstate:
+	BUILD_ROOT=$(BUILD_ROOT) scripts/fourstate.sh
+
+scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
+	python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top
