@@ -25,8 +25,9 @@ plan and the requirements.
        open while either of its resets is asserted. The sequencer closes idle
        regions after reset. The minimum reset length (100 ns) covers the
        synchronizer, the enable register and two gated edges.
-     - Testbench reset runs (see the verification plan); four-state reset
-       simulation (pending)
+     - Testbench reset runs from a random start. The four-state reset
+       simulation cannot show this fault, because an unknown enable passes
+       unknown clock edges that the simulator counts as edges.
    * - R2
      - high
      - An enable register clocked at its trunk tap is about 200 ps early,

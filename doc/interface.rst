@@ -425,11 +425,14 @@ enters.
      - 32-bit data, least significant byte first. A read returns the
        register's value in these bytes. A write passes them unchanged.
 
-A write takes effect within four ``ring_clk`` cycles of the frame's last byte.
-A read returns a copy of the register that is at most four ``ring_clk`` cycles
-old. A frame of another length is passed unchanged and does nothing. A
-register number that a node does not have reads as 0, and a write to it does
-nothing, but the answer bit is still set.
+A write takes effect within eight ``ring_clk`` cycles of the frame's last
+byte. A read returns a copy of the register that is at most eight ``ring_clk``
+cycles old. A node delays the ring by one cycle only, so it answers a read
+before it knows the frame's length: a read frame of another length still gets
+the answer bit and the register's value in its bytes 2 to 5, while a write
+frame of another length does nothing. A register number that a node does not
+have reads as 0, and a write to it does nothing, but the answer bit is still
+set.
 
 .. list-table:: Top registers (node 0)
    :header-rows: 1
@@ -522,7 +525,7 @@ Where requests meet
      - Either order may win: the event is counted either before or after the
        clear
    * - A ring read during an occasion
-     - Returns a copy at most four ``ring_clk`` cycles old
+     - Returns a copy at most eight ``ring_clk`` cycles old
    * - ``pnl_rst_nN`` during a capture
      - Panel n's report has the ``reset`` flag. The others are not affected.
    * - ``core_rst_n`` during an occasion
@@ -540,3 +543,7 @@ Where requests meet
      - The report waits. The occasion ends only after its last beat is taken.
    * - A panel answers late, short or by time-out in a calibration
      - That panel's four chains keep their earlier terms and span
+   * - ``pnl_rst_nN`` after panel n's calibration capture ended, while the
+       fit runs
+     - The panel's reports carry the ``reset`` flag, but the new terms are
+       kept, because they come from a complete capture
