@@ -31,11 +31,11 @@ otherwise.
      - Returns
    * - ``phase_accumulator(P, S, D, count=256)``
      - The rotation angles ``phi(k)`` in 2\ :sup:`-32` turn
-   * - ``rotator_angle(phi, stages=14)``
+   * - ``rotator_angle(phi, stages=12)``
      - ``theta``, the W-bit rotator angle of ``phi``
-   * - ``rotate(i, q, theta, stages=14)``
+   * - ``rotate(i, q, theta, stages=12)``
      - ``(I', Q')``, the element turned by minus ``theta``
-   * - ``rotate_element(i, q, phi, stages=14)``
+   * - ``rotate_element(i, q, phi, stages=12)``
      - ``rotate`` of ``rotator_angle(phi)``
    * - ``rotator_atan(stages)``, ``rotator_gain(stages)``
      - The table ``a(i)`` and the gain constant ``K``
@@ -83,7 +83,7 @@ time-out.
 Occasions
 ---------
 
-``TdoaModel(rotator_stages=14)`` holds the kept calibration terms of the 16
+``TdoaModel(rotator_stages=12)`` holds the kept calibration terms of the 16
 chains and the ``OCCASIONS`` counts. Its ``occasion`` method takes one
 descriptor and the four panel streams and returns the report beats as
 ``(tdata, tlast)`` tuples::

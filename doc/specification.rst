@@ -69,8 +69,12 @@ The rotator takes ``W = ROTATOR_STAGES + 3`` bits of angle:
 CORDIC rotator
 ~~~~~~~~~~~~~~
 
-With ``N = ROTATOR_STAGES`` (14; 12 to 16 allowed) the rotator turns element
-``(I, Q)`` by minus ``theta`` turns:
+With ``N = ROTATOR_STAGES`` the rotator turns element ``(I, Q)`` by minus
+``theta`` turns. ``ROTATOR_STAGES`` is 12, so ``W`` is 15 bits (1/32768 turn).
+The plan allows 12 to 16 stages, and 12 brings the partition nearest its planned
+26,000 cells (27,660 cells at 12 against 31,555 at 14 in the first synthesis).
+The rotator's error then stays within 40 LSB of an exact rotation (25 LSB seen
+in the model's self-test), against 8 LSB at 14 stages.
 
 1. ``z = (-theta) mod 2^W``. Quadrant ``q = ((z + 2^(W-3)) >> (W-2)) mod 4``;
    residual ``r = z - q * 2^(W-2)`` taken as a W-bit signed value

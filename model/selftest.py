@@ -305,8 +305,10 @@ def check_full_scale(checker):
     streams = [panel_stream(0, 1, lambda k, n, c: (32767, 32767), rng) for _ in range(4)]
     reports = [decode_report(word) for word, _ in model.occasion(descriptor, streams)]
     first = model.trace["panels"][0]["captured"][0][0]
-    checker.check("(32767, 32767) turned by -45 degrees stays within 16 bits",
-                  abs(first[0] - 32767) <= 2 and abs(first[1]) <= 2, f"element 0 gives {first}")
+    bound = ROTATOR_BOUND[model.rotator_stages]
+    checker.check(f"(32767, 32767) turned by -45 degrees stays within 16 bits, within {bound} LSB of (32767, 0)",
+                  abs(first[0] - 32767) <= bound and abs(first[1]) <= bound and all(-32768 <= value <= 32767 for value in first),
+                  f"element 0 gives {first}")
     peak = model.trace["panels"][0]["search"]["peak"]
     checker.check("profile peak holds four full-scale lanes in 32 bits",
                   peak >= int(0.99 * 4 * 32767 ** 2) and reports[0]["delay"] == 0,

@@ -5,6 +5,7 @@ from fractions import Fraction
 from functools import lru_cache
 
 ELEMENTS = 256
+ROTATOR_STAGES = 12
 CHAINS = 4
 PANELS = 4
 FIT_SHIFT = (40, 48, 60)
@@ -72,12 +73,12 @@ def cordic_growth(count):
 
 
 @lru_cache(maxsize=None)
-def rotator_atan(stages=14):
+def rotator_atan(stages=ROTATOR_STAGES):
     return atan_table(angle_width(stages), stages)
 
 
 @lru_cache(maxsize=None)
-def rotator_gain(stages=14):
+def rotator_gain(stages=ROTATOR_STAGES):
     angle_width(stages)
     return round_half_up(65536.0 / math.sqrt(2.0) / cordic_growth(stages))
 
@@ -105,14 +106,14 @@ def phase_accumulator(P, S, D, count=ELEMENTS):
     return phases
 
 
-def rotator_angle(phi, stages=14):
+def rotator_angle(phi, stages=ROTATOR_STAGES):
     width = angle_width(stages)
     return rsh(phi & 0xFFFFFFFF, 32 - width) % (1 << width)
 
 
 # CORDIC rotator
 
-def rotate(i, q, theta, stages=14):
+def rotate(i, q, theta, stages=ROTATOR_STAGES):
     width = angle_width(stages)
     atan = rotator_atan(stages)
     gain = rotator_gain(stages)
@@ -139,7 +140,7 @@ def rotate(i, q, theta, stages=14):
     return sat(rsh(x * gain, 18), 16), sat(rsh(y * gain, 18), 16)
 
 
-def rotate_element(i, q, phi, stages=14):
+def rotate_element(i, q, phi, stages=ROTATOR_STAGES):
     return rotate(i, q, rotator_angle(phi, stages), stages)
 
 
@@ -553,7 +554,7 @@ def defined_mask(word):
 # Block model
 
 class TdoaModel:
-    def __init__(self, rotator_stages=14):
+    def __init__(self, rotator_stages=ROTATOR_STAGES):
         angle_width(rotator_stages)
         self.rotator_stages = rotator_stages
         self.table = twiddle_table()
