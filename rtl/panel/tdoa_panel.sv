@@ -282,6 +282,7 @@ module tdoa_panel #(
     .armed            (armed),
     .ring_clk         (ring_clk),
     .ring_side_reset  (ring_panel_reset),
+    .panel_reset_ring (panel_reset_ring),
     .clear_write      (clear_write),
     .clear_value      (clear_value),
     .counts_copy      (counts_copy),

@@ -12,6 +12,7 @@ module tdoa_panel_status (
 
   input  logic        ring_clk,
   input  logic        ring_side_reset,
+  input  logic        panel_reset_ring,
   input  logic        clear_write,
   input  logic        clear_value,
   output logic [31:0] counts_copy,
@@ -83,9 +84,11 @@ module tdoa_panel_status (
     .dst_data  (copy_data)
   );
 
-  // Read the copies as their reset values until the first one arrives
+  // Read the copies as their reset values from a panel reset until the
+  // first copy arrives. A ring reset alone keeps the last copy, because the
+  // counters keep their values through it.
   always_ff @(posedge ring_clk) begin
-    if (ring_side_reset) begin
+    if (panel_reset_ring) begin
       copy_loaded <= 1'b0;
     end else if (copy_valid) begin
       copy_loaded <= 1'b1;

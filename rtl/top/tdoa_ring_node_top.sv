@@ -40,9 +40,11 @@ module tdoa_ring_node_top (
   logic [19:0] last_cycles;
   logic [7:0]  byte_out;
 
-  // Show reset values until a copy from the core domain has arrived
+  // Show reset values from a core reset until a copy has arrived
+  // A ring reset alone keeps the last copy, because the core-domain
+  // registers keep their values through it.
   always_ff @(posedge clk) begin
-    if (reset || core_reset) begin
+    if (core_reset) begin
       copy_present <= 1'b0;
     end else if (copy_valid) begin
       copy_present <= 1'b1;
