@@ -1,0 +1,80 @@
+# Panel partition, hardened once and placed four times
+include = "signoff/tdoa_panel.limits.toml"
+design = "designs/tdoa_panel.json"
+
+[files]
+synth = "build/tdoa_panel/synth.v"
+def = "build/tdoa_panel/final.def"
+gds = "build/tdoa_panel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdoa_panel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdoa_panel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# memories of the rest of the design, for the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# drivers, loads and the ports that the specification leaves to the implementation
+[[timing.port]]
+name = ["axis_*", "scan_*[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["region_en", "cfg_*", "rd_*", "pnl_reset", "scan_*[1]"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ring_rx_*", "ring_tx_*", "panel_index*", "scan_*[2]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_clk", "pnl_clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_rst_n", "pnl_rst_n", "ring_rst_n", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,71 @@
+# Top level with the four hardened partitions and ten memories
+include = "signoff/tdoa_top.limits.toml"
+design = "designs/tdoa_top.json"
+patience = 3
+
+[files]
+synth = "build/tdoa_top/synth.v"
+def = "build/tdoa_top/final.def"
+gds = "build/tdoa_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdoa_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdoa_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "tdoa_panel"
+lef = "build/tdoa_panel/tdoa_panel.lef"
+gds = "build/tdoa_panel/final.gds"
+lib = { slow = "build/tdoa_panel/tdoa_panel_SS.lib", typical = "build/tdoa_panel/tdoa_panel_TT.lib", fast = "build/tdoa_panel/tdoa_panel_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# drivers, loads and the ports that the specification leaves to the implementation
+[[timing.port]]
+name = ["pnl*_axis_*", "bus_*", "desc_*", "rpt_*", "ring_rx_*", "ring_tx_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_clk", "pnl_clk*", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_rst_n", "pnl_rst_n*", "ring_rst_n", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
