@@ -92,17 +92,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=resets",
-      "+test=sweep",
-      "+test=ring",
-      "+test=late",
-      "+test=abandon",
-      "+test=faults",
-      "+test=calfail",
+      "+test=stalls +seed=2",
       "+test=span",
+      "+test=faults",
+      "+test=late",
+      "+test=calfail",
+      "+test=abandon",
       "+test=range",
-      "+test=combfast"
+      "+test=combfast",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=ring",
+      "+test=sweep +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_panel0"

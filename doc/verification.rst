@@ -1,0 +1,379 @@
+Lovebird-TDOA verification
+==========================
+
+The top-level testbench ``tdoa_tb`` (``tb/tdoa_tb.sv``) drives ``tdoa_top``
+at its ports only and checks it against the reference model in ``model/``.
+It was written from the specification and the interface guide, not from the
+RTL. Each run is selected with ``+test=NAME`` and reads its case file
+``tests/cases/NAME.hex``, which ``tests/generate.py`` writes from the model.
+A case file holds, for every occasion, the descriptor, the scenario of each
+panel, the 256 kept elements of each panel and the expected report beats
+with a mask of their defined bits.
+
+Running the bench
+-----------------
+
+Build the bench once with the simulator and run it from the repository root::
+
+    python3 tests/generate.py
+    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
+        --top-module tdoa_tb -Mdir build/tb/obj \
+        rtl/common/*.sv rtl/models/*.sv rtl/panel/*.sv rtl/top/*.sv \
+        tb/models/ICGx1_ASAP7_75t_R.sv tb/tdoa_tb.sv
+    build/tb/obj/Vtdoa_tb +test=workload +period_ns=0.941176
+
+``+period_ns`` sets the ``core_clk`` period. The panel clocks run at
+1017.252 ps with offsets of -40, +25, -10 and +50 ppm and phases of their
+own, and ``ring_clk`` runs at 10 ns. Every input changes 50 ps after the
+edge of its clock, to avoid a race in the simulator with flops that see
+their edge a delta later behind a clock gate. Every run starts with all
+resets held together for the minimum length of 100 ns. The last line of a run
+is ``BENCH PASS`` or ``BENCH FAIL``. A run prints ``FIGURE occasion_cycles N``
+once, with the largest occasion of the run, counted from the first element
+of the armed symbol on the earliest panel to the acceptance of the last report
+beat. The ``stalls`` run prints no figure, because its occasions overlap. A
+watchdog ends a run after 1 ms of simulated time.
+
+You regenerate the case files with ``python3 tests/generate.py`` (or with the
+names of some runs as arguments) whenever the model changes. The descriptor
+of a run, its panel scenarios and the element data are chosen in that script,
+with fixed seeds, so every run repeats exactly.
+
+Checks in every run
+-------------------
+
+* Every report beat is compared with the model under the mask of defined
+  fields (``delay`` and ``peak`` of a sounding report with ``error`` set, and
+  the fit fields of a calibration report with ``error`` set, are masked).
+  A beat with nothing expected, or an expected beat that never comes, fails.
+* ``bus_out`` equals ``bus_in`` of two ``core_clk`` cycles earlier in every
+  cycle, across every reset. ``bus_in`` is random in every cycle.
+* ``rpt_tdata``, ``rpt_tlast`` and ``rpt_tvalid`` hold while a beat is
+  stalled, except when ``core_rst_n`` ends the occasion.
+* From the fourth edge after a reset pin falls to the second edge after it
+  rises, ``desc_tready`` and ``rpt_tvalid`` (``core_rst_n``),
+  ``pnlN_axis_tready`` (``pnl_rst_nN``) and ``ring_tx_frame`` (``ring_rst_n``)
+  must be low. The synchronizers take two or three edges each way, so this
+  is the window in which the domain is in reset for certain.
+* ``pnlN_axis_tready`` must be high from the fourth panel clock edge after
+  ``pnl_rst_nN`` rises, whatever the other resets do.
+* An occasion whose streams are valid in every cycle, with ``rpt_tready``
+  high and no reset, must end within 18,000 core cycles.
+* At the end of a run, ``OCCASIONS`` and the calibration bits of ``STATUS``
+  are read over the ring and compared with the model, and ``LAST_CYCLES``
+  with the bench's own count for the last occasion.
+* Every ring access checks the six-cycle latency, the answer bit, and that a
+  write or an unanswered frame comes back unchanged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it does
+     - Findings
+   * - ``+test=workload``
+     - Calibration at start 0, comb 1, then soundings at (1,023, 4), (37, 2)
+       and (0, 1), with every stream valid in every cycle and ``rpt_tready``
+       high. Its activity is the one for power.
+     - R6, R7
+   * - ``+test=stalls +seed=2``
+     - Random ``rpt_tready``, gaps between descriptor beats, and each
+       descriptor offered while the previous occasion runs, so that it must
+       wait. Refused descriptors of kind 2 and 3 and a two-beat descriptor
+       each give one error report.
+     - R12
+   * - ``+test=span``
+     - Calibration at start 0, comb 1, sounding at start 1,023, comb 4, then
+       calibration at 1,023, comb 4 and sounding at 0, comb 1. Every chain has
+       its own delay (up to 0.004 turn per subcarrier) and curvature.
+     - R3
+   * - ``+test=faults``
+     - One occasion with a short symbol on panel 1 (1,272 beats at start
+       1,023, comb 4), ``pnl_rst_n2`` asserted at the 100th kept element and
+       a symbol that never comes on panel 3 (``TIMEOUT`` 4,000), then a clean
+       occasion.
+     - R4
+   * - ``+test=late``
+     - The armed symbol begins on panel 0 before the descriptor is sent. Panel
+       0 answers late, the others report within 18,000 cycles, then a clean
+       occasion.
+     - R6
+   * - ``+test=calfail``
+     - Calibration at start 0, comb 2, then a calibration at start 8, comb 1
+       whose panel 1 symbol ends short, then a sounding at start 16, comb 1.
+       Panel 1 must keep its first terms and span, which shows in the
+       ``span`` flags of the sounding. Four chains have slopes or curvatures
+       beyond the report fields, which must saturate.
+     - R3
+   * - ``+test=abandon``
+     - The stream of panel 2 stops after element 250 until the capture times
+       out (``TIMEOUT`` 3,000) and then sends the rest of the symbol. The next
+       occasion uses the same symbol number and must be correct.
+     - R4
+   * - ``+test=range``
+     - Every chain at (32767, 32767) in every element, a full-scale tone at
+       bin 64, and a first path at bin -9.4 that is reported with a negative
+       delay.
+     - R5
+   * - ``+test=combfast``
+     - Comb 1 from start 0 with all panel clocks 200 to 260 ppm fast, a
+       sounding and a calibration. No report may carry ``overflow`` and
+       ``PANEL_COUNTS`` must show no dropped elements.
+     - R11
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start: a calibration, ``core_rst_n`` in the IFFT phase
+       (no report, and the kept terms are gone) with the next descriptor beat
+       offered before ``desc_tready`` rises, ``core_rst_n`` inside a
+       descriptor, ``core_rst_n`` while a report beat is offered, a
+       calibration, ``pnl_rst_n1`` alone between occasions (the terms stay,
+       and the beat offered during the reset must start a symbol, read back
+       in ``PANEL_SYMBOL``), and all resets together in mid-traffic. Each is
+       followed by an occasion checked against the model.
+     - R1, R7, R12
+   * - ``+test=ring``
+     - ``ID`` of every node, reset values, registers that do not exist,
+       nodes 5 to 7, a four-byte frame, ``TIMEOUT`` write and read-back,
+       ``CONTROL.enable`` at 0 refusing descriptors, ``ring_rst_n`` and
+       ``core_rst_n`` at each of 12 cycles across a ``TIMEOUT`` write (old or
+       new value only), ``pnl_rst_n2`` across a ``PANEL_CTRL`` write,
+       ``CONTROL`` and ``TIMEOUT`` kept through ``ring_rst_n`` (read in the
+       first cycle after it) and cleared by ``core_rst_n``. Two occasions
+       with late and short answers on every panel then give known
+       ``PANEL_COUNTS``, ``STATUS`` is read during an occasion, a clear in a
+       three-byte frame must do nothing, and ``PANEL_CTRL.clear`` must clear
+       only its own panel.
+     - R12
+   * - ``+test=sweep +verilator+rand+reset+2 +verilator+seed+3``
+     - ``core_rst_n`` asserted in each of the 200 cycles after the
+       descriptor is taken, which spans the arm and the configuration commit,
+       then again at 24 points of the twiddle reload that follows, then one
+       panel reset at a time at 64 offsets from 0 to 189 cycles (each panel
+       every 12 cycles) in calibration occasions whose other three panels are
+       checked, and a clean occasion at the end.
+     - R1, R12
+
+A frame of another length than six bytes is passed with its bytes 1 onward
+unchanged and must have no effect, but the answer bit in byte 0 is allowed,
+because a node that delays the ring by one cycle sets that bit before it can
+see the length of the frame.
+
+Findings R2, R8, R9 and R10 are physical and are covered by the trunk report,
+the global route, the cell counts and the static IR drop, not by this bench.
+
+What is not covered
+-------------------
+
+* The synchronizers are simulated without metastability, so the third-edge
+  case of every crossing is not exercised.
+* The specification gives no frequency range for the clocks. The bench uses
+  offsets of up to 260 ppm, and the FIFO overflow path (``overflow`` flag
+  and counter) is never reached with legal clocks.
+* A ``PANEL_CTRL.clear`` that meets a counted event is not checked.
+  ``LAST_CYCLES`` is checked only to within two cycles either side of the
+  span between the first and the last descriptor beat, because the interface
+  guide does not say which beat counts as the descriptor's acceptance.
+* Scan shift and the four-state reset simulation are separate scripts.
+
+Open misses are listed in ``tb/pending``.
+
+Checking the checks
+-------------------
+
+The report comparison was seen to fail on a copy of a case file with one
+expected report bit inverted (bit 3 of the first calibration report of
+``workload``), and to pass when the inverted bit lay in a masked field. The
+bus and reset-window checks were seen to fail on a stand-in top with a third
+bus stage and with a panel ``tready`` that ignores its reset. The
+``PANEL_COUNTS`` checks of the ``ring`` run were seen to fail on copies of the
+partition RTL with bit 0 of the short count forced to 1 and with the counter
+clear condition inverted. These copies stay in the build folder.
+
+The mutation check of the sign-off command was run with these twelve runs
+and caught 28 of 30 mutants in the general draw and 17 of 20 in control
+logic. The mutants that survived every run are listed below with the
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason it survives
+   * - The panel reset of partition 3 no longer clears the panel side of
+       its configuration handshake
+     - Only a panel reset inside the few cycles of a commit can show it, and
+       the sweep steps each panel by 12 cycles
+   * - The loading flag seen by the twiddle loader's write index is stuck
+       at 1
+     - No run shows a difference in the table, which every sounding checks
+   * - A pending flag of the fit moments and bit 3 of the fit divider's
+       count
+     - Every calibration of the runs still gives the model's result
+   * - The region enable of partition 1 is stuck at 1
+     - The region is then always clocked, which changes no port
+
+Four-state reset simulation
+---------------------------
+
+``tests/fourstate/tdoa_fourstate_tb.sv`` runs ``tdoa_top`` in the simulator in
+four states from an all-X start and drives only the ports. ``core_clk`` runs at
+941.176 ps, ``pnl_clk0`` to ``pnl_clk3`` at 1017.252 ps with phases of their
+own, and ``ring_clk`` at 10 ns. Every panel stream is valid in every cycle
+with known data in symbols of 64 beats, ``bus_in`` changes in every cycle,
+``rpt_tready`` is high, and the descriptor, ring and scan inputs are held at 0.
+Run it from the repository root::
+
+    scripts/fourstate.sh
+
+The script prints ``FOURSTATE PASS`` only when the simulator exits without an
+error and the testbench reports that its checks passed. ``RTL_ROOT`` selects
+another copy of ``rtl/`` and ``BUILD_ROOT`` the build folder.
+
+The run holds every reset low for 100 ns from time 0 and releases them
+together. It then asserts ``core_rst_n`` alone, each of ``pnl_rst_n0`` to
+``pnl_rst_n3`` alone and ``ring_rst_n`` alone, each for 100 ns and at least 200 core
+cycles apart. Each of the outputs below is sampled on the falling edge
+of its own clock, and from the first release to the end of the run a sample
+that is X or Z fails. The window opens at the release itself (0 cycles after
+it). A reset lands within five ``ring_clk`` edges (50 ns) of its pin falling:
+two synchronizer edges, the enable register and two gated edges. This is well
+inside the 100 ns minimum length, so no control output may still be unknown
+when a reset ends. ``desc_tready`` must also rise within 2,000 core cycles of
+every release of ``core_rst_n``, which needs the twiddle loader's region to
+have been reset. ``pnlN_axis_tready`` must be high 8 panel cycles after its
+reset is released.
+
+.. list-table:: Power-up result (clean RTL)
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Known from
+   * - ``desc_tready``
+     - ``core_clk``
+     - the first sample
+   * - ``rpt_tvalid``
+     - ``core_clk``
+     - cycle 2 of reset, 104 cycles before the release
+   * - ``rpt_tlast``
+     - ``core_clk``
+     - cycle 3 of reset, 103 cycles before the release
+   * - ``pnl0_axis_tready`` to ``pnl3_axis_tready``
+     - ``pnl_clkN``
+     - cycle 2 of reset, 95 or 96 cycles before the release
+   * - ``ring_tx_frame``
+     - ``ring_clk``
+     - cycle 3 of reset, 6 cycles before the release
+   * - ``scan_out[16:0]``
+     - chain's clock
+     - the first sample (tied low in the RTL)
+
+``desc_tready`` rose 87 core cycles after each release of ``core_rst_n``. No
+output was unknown in any sample after the first release, including the
+single resets.
+
+The check failed, as it should, on a copy of the RTL in which ``rpt_last``
+(the register behind ``rpt_tlast``) was given no reset. ``rpt_tlast`` was X in
+the first sample after the release (100.706 ns) and in 2,453 samples in all.
+
+Note that this run cannot show an enable register that resets to 0 (design
+review R1). In four states the enable register is X before the reset reaches
+it, so the gated clock has X edges. The simulator counts a rise from 0 to X as
+an edge, and the region's reset lands anyway. A copy of the RTL with
+``fit_enable`` reset to 0 passed this run. R1 is covered by the ``resets`` and
+``sweep`` runs of the bench, which start from random two-state values.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_flush.py`` flushes a pattern through every scan chain of both
+levels on the stitched netlist. By default it reads the latest of
+``finish.v``, ``route.v``, ``cts.v`` and ``place.v`` in ``build/LEVEL/``, and
+``--netlist LEVEL=FILE`` names another one. Run it from the repository root
+after the netlists are written::
+
+    python3 scripts/scan_flush.py tdoa_panel tdoa_top
+
+The script traces each chain from ``scan_in[N]`` through buffers and
+inverters to the ``SI`` pin of the next scan flop, follows its ``QN`` output
+and stops at ``scan_out[N]``. At the top, a chain that enters a partition's
+``scan_in[k]`` continues through that partition's chain k, traced in the
+partition's netlist. The length and the inversions of every chain come from
+this trace. Every ``SDFH`` flop inverts because it has only ``QN``, and so does
+every inverter on the path. The clock of every flop is traced back through
+buffers and clock gates to a port, and a chain with flops of more than one
+clock fails. A chain that ends anywhere but on its own ``scan_out`` fails
+before simulation.
+
+The traced chains are then simulated without cell timing, with the kit's cell
+models of every threshold voltage and the memory models in ``rtl/models/``.
+``scan_en`` is held at 1, every clock runs at 10 ns with a phase of its own,
+and every other input is 0. Each chain receives 64 bits (the marker 1101, then
+0011 repeated). After exactly as many edges of its own clock as it has flops,
+the 64 bits must come out on ``scan_out[N]``, inverted when the chain has an
+odd number of inversions. A wrong or unknown bit fails the chain. The
+testbench and logs are written to ``build/scan_flush/LEVEL/``.
+
+.. list-table:: Results on the placed netlists
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops
+     - Inverting
+     - Result
+   * - ``tdoa_panel``
+     - 0
+     - ``pnl_clk``
+     - 6,787
+     - yes (6,827 inversions)
+     - returned
+   * - ``tdoa_panel``
+     - 1
+     - ``core_clk``
+     - 981
+     - yes
+     - returned
+   * - ``tdoa_panel``
+     - 2
+     - ``ring_clk``
+     - 142
+     - no
+     - returned
+   * - ``tdoa_top``
+     - 0 to 2
+     - ``core_clk``
+     - 2,701 each
+     - yes
+     - returned
+   * - ``tdoa_top``
+     - 3
+     - ``core_clk``
+     - 2,698
+     - no
+     - returned
+   * - ``tdoa_top``
+     - 4
+     - ``ring_clk``
+     - 197
+     - yes
+     - returned
+   * - ``tdoa_top``
+     - 5 to 16
+     - the partition's clock
+     - as in the partition
+     - as in the partition
+     - broken: each partition ``scan_out`` pin is left unconnected, and
+       ``scan_out[16:5]`` are driven from tie cells
+
+With ``scan_out[16:5]`` joined by hand to the partitions' ``scan_out`` pins in
+a copy of the top netlist, all 17 chains of the top returned the pattern
+(chains 5, 8, 11 and 14 at 6,787 flops on ``pnl_clk0`` to ``pnl_clk3``).
+
+The check failed, as it should, on two copies of the partition netlist. In the
+first, the ``SI`` pin of the second flop of chain 1 was tied low, and the
+trace reported chain 1 broken after one flop. In the second, the ``SE`` pin of
+that flop was tied low, and chain 1 returned 64 wrong bits out of 64.
