@@ -44,6 +44,58 @@ of one panel runs while the engine works on the next. In a calibration the fit
 unit takes the angle of every captured element, unwraps it, fits phase, delay
 and curvature per chain, refers them to subcarrier 0 and keeps them.
 
+Sizes and cycle budget
+----------------------
+
+The first synthesis set the sizes below. The top's own logic is 2.8 times
+the plan's first estimate, mostly in the fit unit (a 16-stage CORDIC, 1,536
+flops of kept terms and the conversion at arm), the IFFT engine (12 products
+a cycle for four lanes) and the search. Every unit serves the function, so
+the planned size is corrected here rather than cut. The floorplan follows
+from these figures (see the floorplan guide).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Planned from the first synthesis
+   * - ``tdoa_panel``, each of four
+     - 26,000 cells
+     - 27,700 cells with 12 rotator stages
+   * - ``tdoa_top``, own logic
+     - 18,000 cells
+     - 50,400 cells
+   * - Whole block
+     - about 122,000 placed cells
+     - about 161,000 cells after synthesis
+
+An occasion must finish within 18,000 core cycles. The budget below counts
+from the armed symbol's first element with the worst legal descriptor
+(start 1,023, comb 4) and every panel stream valid in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Capture: 2,044 panel cycles to the last kept element, the rotator,
+       the FIFO and the capture writer
+     - about 2,250
+   * - IFFT of four panels, 1,472 each (load 256, eight stages of 128 with a
+       7-cycle stall, read-out fused with the last stage)
+     - 5,888
+   * - Search of the last panel (20 to 540 cycles) and four report beats
+     - at most 550
+   * - Sounding occasion
+     - at most about 8,700
+   * - Calibration occasion: capture, then 16 chains of 283 cycles with the
+       solve of each chain behind the next chain's angles, and 16 reports
+     - about 7,000
+
+The testbench measures every occasion, and its largest sounding without a
+fault took 8,214 core cycles.
+
 Arithmetic
 ----------
 
