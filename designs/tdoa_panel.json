@@ -3,10 +3,7 @@
   "files": [
     "rtl/common/tdoa_clock_gate.sv",
     "rtl/common/tdoa_handshake.sv",
-    "rtl/common/tdoa_regfile_128x64.sv",
     "rtl/common/tdoa_reset_sync.sv",
-    "rtl/common/tdoa_sram_256x128.sv",
-    "rtl/common/tdoa_sram_64x28.sv",
     "rtl/common/tdoa_sync.sv",
     "rtl/panel/tdoa_panel.sv",
     "rtl/panel/tdoa_panel_config.sv",
@@ -56,6 +53,9 @@
   "bench": {
     "top": "tdoa_tb",
     "files": [
+      "rtl/common/tdoa_regfile_128x64.sv",
+      "rtl/common/tdoa_sram_256x128.sv",
+      "rtl/common/tdoa_sram_64x28.sv",
       "rtl/top/tdoa_bus_stages.sv",
       "rtl/top/tdoa_calibration_results.sv",
       "rtl/top/tdoa_capture_mux.sv",
