@@ -242,12 +242,15 @@ module tdoa_panel #(
     );
   end
 
+  // A new arm or a disarm drops the elements still in the rotators, so that
+  // a capture cut short by the sequencer pushes nothing after its disarm.
   tdoa_panel_delay #(
     .WIDTH (SIDEBAND_WIDTH),
     .DEPTH (ROTATOR_LATENCY)
   ) u_sideband (
     .clk       (pnl_clk),
     .reset     (write_side_reset),
+    .flush     (config_valid),
     .valid_in  (entry_valid),
     .data_in   ({entry_index, entry_tag, entry_last, entry_short, entry_late}),
     .valid_out (rotated_valid),

@@ -6,6 +6,7 @@ module tdoa_panel_delay #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             flush,
   input  logic             valid_in,
   input  logic [WIDTH-1:0] data_in,
   output logic             valid_out,
@@ -15,9 +16,9 @@ module tdoa_panel_delay #(
   logic [DEPTH-1:0] valid;
   logic [WIDTH-1:0] data [DEPTH];
 
-  // Shift the valid bits, which reset
+  // Shift the valid bits, which reset and flush
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || flush) begin
       valid <= '0;
     end else begin
       valid <= {valid[DEPTH-2:0], valid_in};

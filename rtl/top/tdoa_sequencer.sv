@@ -35,7 +35,7 @@ module tdoa_sequencer (
   input  logic [3:0]        cfg_busy,
   input  logic [3:0]        panel_reset,
 
-  output logic              capture_arm,
+  output logic [3:0]        capture_arm,
   output logic [1:0]        capture_tag,
   output logic              capture_timeout,
   input  logic [3:0]        capturing,
@@ -397,11 +397,15 @@ module tdoa_sequencer (
   end
 
   // Issue unit pulses from the next step
+  // A panel reset during the arm step can drop holding-register writes
+  // while the commit still goes out, so such a panel is not captured at
+  // all: its report carries the reset flag and the occasion does not wait
+  // for it.
   always_ff @(posedge clk) begin
     if (reset) begin
       tw_load         <= 1'b0;
       conv_start      <= 1'b0;
-      capture_arm     <= 1'b0;
+      capture_arm     <= '0;
       capture_timeout <= 1'b0;
       fit_start       <= 1'b0;
       ifft_start      <= 1'b0;
@@ -410,7 +414,7 @@ module tdoa_sequencer (
     end else begin
       tw_load         <= state_next == LOAD_START;
       conv_start      <= state_next == CONVERT_START;
-      capture_arm     <= state_next == ARM_COMMIT;
+      capture_arm     <= {4{state_next == ARM_COMMIT}} & ~(reset_seen | panel_reset);
       capture_timeout <= state == CAPTURE && state_next == CAPTURE_END && !all_ended;
       fit_start       <= state_next == FIT_START;
       ifft_start      <= state_next == IFFT_START;

@@ -96,7 +96,7 @@ module tdoa_top (
   logic [3:0][2:0]      panel_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic                 capture_arm;
+  logic [3:0]           capture_arm;
   logic [1:0]           capture_tag;
   logic                 capture_timeout;
   logic [3:0]           capturing;
@@ -531,7 +531,7 @@ module tdoa_top (
     tdoa_capture_writer u_writer (
       .clk            (capture_clk[n]),
       .reset          (core_reset),
-      .arm            (capture_arm),
+      .arm            (capture_arm[n]),
       .tag            (capture_tag),
       .timeout        (capture_timeout),
       .panel_reset    (pnl_reset[n]),
