@@ -8,7 +8,7 @@ include tools/tools.mk
 
 BUILD_ROOT ?= build
 LEVELS := tdoa_panel tdoa_top
-STAGES := floorplan pdn scan place cts route finish
+STAGES := floorplan pdn scan place cts route eco finish
 CORNERS := SS TT FF
 
 # Stage that each stage reads
@@ -18,7 +18,11 @@ PREVIOUS_scan := pdn
 PREVIOUS_place := scan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
-PREVIOUS_finish := route
+PREVIOUS_eco := route
+PREVIOUS_finish := eco
+
+# Inputs of a stage beside its script
+INPUTS_finish := scripts/merge_gds.py
 
 # Sources
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
@@ -55,8 +59,8 @@ $(call key,$(BUILD_ROOT)/$(1)/synth.key,$(RTL_$(1)) tools/synth.tcl $(wildcard c
   $(if $(filter tdoa_top,$(1)),$(BUILD_ROOT)/tdoa_panel/abstract.key),$(SYNTH_SCRIPT) $(SYNTH_VERSION) $(SYNTH_EFFORT))
 $(call key,$(BUILD_ROOT)/$(1)/floorplan.key,$(BUILD_ROOT)/$(1)/synth.key flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
 $(foreach stage,$(filter-out floorplan,$(STAGES)),\
-  $(call key,$(BUILD_ROOT)/$(1)/$(stage).key,$(BUILD_ROOT)/$(1)/$(PREVIOUS_$(stage)).key flow/$(stage).tcl,))
-$(call key,$(BUILD_ROOT)/$(1)/abstract.key,$(BUILD_ROOT)/$(1)/place.key flow/abstract.tcl,)
+  $(call key,$(BUILD_ROOT)/$(1)/$(stage).key,$(BUILD_ROOT)/$(1)/$(PREVIOUS_$(stage)).key flow/$(stage).tcl $(INPUTS_$(stage)),))
+$(call key,$(BUILD_ROOT)/$(1)/abstract.key,$(BUILD_ROOT)/$(1)/finish.key flow/abstract.tcl,)
 $(call key,$(BUILD_ROOT)/$(1)/netlist.key,$(BUILD_ROOT)/$(1)/place.key scripts/write_netlist.tcl,)
 $(call key,$(BUILD_ROOT)/$(1)/equivalence.key,$(BUILD_ROOT)/$(1)/netlist.key tools/equivalence_job.py tools/tools.mk,$(EQUIV_VERSION))
 endef
@@ -82,7 +86,7 @@ $(BUILD_ROOT)/$(1)/equivalence.pass: $(BUILD_ROOT)/$(1)/equivalence.key | $(BUIL
 	$(call equivalence,$(1),$(BUILD_ROOT)/$(1)/place.v,$(BUILD_ROOT)/$(1)/equivalence,$(CLOCKS_$(1)),$(RTL_$(1)),$(BUILD_ROOT)/$(1)/stages)
 	touch $$@
 
-$(BUILD_ROOT)/$(1)/abstract.done: $(BUILD_ROOT)/$(1)/abstract.key | $(BUILD_ROOT)/$(1)/place.odb
+$(BUILD_ROOT)/$(1)/abstract.done: $(BUILD_ROOT)/$(1)/abstract.key | $(BUILD_ROOT)/$(1)/finish.odb
 	rm -f $$@
 	for corner in $(CORNERS); do \
 	  echo "== $(1): abstract and $$$$corner timing view"; \
@@ -95,6 +99,16 @@ $(BUILD_ROOT)/$(1)/abstract.done: $(BUILD_ROOT)/$(1)/abstract.key | $(BUILD_ROOT
 $(1)-synth: $(BUILD_ROOT)/$(1)/synth.v
 $(1)-equivalence: $(BUILD_ROOT)/$(1)/equivalence.pass
 $(1)-abstract: $(BUILD_ROOT)/$(1)/abstract.done
+
+# The last stage also writes the views
+$(1)-finish: $(BUILD_ROOT)/$(1)/abstract.done
+
+# Layout picture for runs/, drawn by OpenROAD's viewer
+.PHONY: $(1)-image
+$(1)-image: | $(BUILD_ROOT)/$(1)/finish.odb
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) IMAGE=runs/$(1)_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/$(1)/image.log 2>&1 || \
+	  { tail -20 $(BUILD_ROOT)/$(1)/image.log; exit 1; }
 endef
 
 # Place and route stage: LEVEL, STAGE
@@ -145,6 +159,28 @@ signoff:
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
 
+# Views for chip integration, collected from each level's last stage under
+# the level's name. Build them with LEVEL-finish first. A missing view fails
+# the target by name.
+.PHONY: handoff
+handoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  mkdir -p $(BUILD_ROOT)/handoff/$$level; \
+	  for pair in final.gds:$$level.gds final.v:$$level.v final_pg.v:$${level}_pg.v final.spef:$$level.spef \
+	      $$level.lef:$$level.lef $(foreach corner,$(CORNERS),$${level}_$(corner).lib:$${level}_$(corner).lib); do \
+	    source=$(BUILD_ROOT)/$$level/$${pair%%:*}; \
+	    if [ -f $$source ]; then \
+	      cp $$source $(BUILD_ROOT)/handoff/$$level/$${pair##*:}; \
+	    else \
+	      echo "handoff: $$level is missing $$source"; status=1; \
+	    fi; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.sdc $(BUILD_ROOT)/handoff/$$level/; \
+	done; \
+	[ $$status = 0 ] && echo "handoff: views of every level in $(BUILD_ROOT)/handoff" || echo "handoff: FAIL"; \
+	exit $$status
+
 # Four-state reset simulation and scan flush
 .PHONY: fourstate scan-flush
 fourstate:
@@ -152,3 +188,35 @@ fourstate:
 
 scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
 	python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top
+
+# Trunk report and flat timing of the finished top
+# Both read what the last build left and fail on a missing file, so build the levels first.
+# The trunk report reads the partitions' netlists and parasitics by default. TRUNK_SOURCE=view
+# reads the top's database with the partition's timing view instead, for a top that is not finished.
+TRUNK_SOURCE ?= flat
+TRUNK_STAGE ?= finish
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+.PHONY: trunk-report flat-timing
+trunk-report:
+	@echo "== tdoa_top: trunk report ($(TRUNK_SOURCE))"
+	@TOP_BUILD=$(BUILD_ROOT)/tdoa_top PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel TRUNK_SOURCE=$(TRUNK_SOURCE) TRUNK_STAGE=$(TRUNK_STAGE) \
+	  $(PNR) scripts/trunk_report.tcl > $(BUILD_ROOT)/tdoa_top/trunk_report.log 2>&1; status=$$?; \
+	  sed -n '/^trunk report: .* reading/,$$p' $(BUILD_ROOT)/tdoa_top/trunk_report.log; \
+	  grep -q "^trunk report: PASS" $(BUILD_ROOT)/tdoa_top/trunk_report.log && [ $$status = 0 ]
+
+flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "== tdoa_top: flat timing, $$mode mode at $$corner"; \
+	    log=$(BUILD_ROOT)/tdoa_top/flat_timing_$${mode}_$$corner.log; \
+	    TOP_BUILD=$(BUILD_ROOT)/tdoa_top PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel MODE=$$mode CORNER=$$corner \
+	      $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep "^flat timing:" $$log | tail -n +2; \
+	    grep -q "^flat timing: PASS" $$log || status=1; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && echo "flat-timing: PASS" || echo "flat-timing: FAIL"; \
+	exit $$status

@@ -1,0 +1,43 @@
+# Timing ECO on the routed design
+
+source flow/platform.tcl
+source flow/$level.tcl
+source flow/scenes.tcl
+load_stage route
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+add_fast_scene
+
+# Time with the wires of the route
+read_spef $build/route.spef
+time_built_tree
+report_scene_slack eco_before
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+
+# Repair only what misses, then reroute the touched nets
+# Hold is repaired up to the flow's margin because the partition is timed flat at the top as well.
+if {$setup_before < 0 || $hold_before < $hold_margin} {
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt
+  puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
+} else {
+  puts "eco: nothing to repair"
+}
+check_placement -verbose
+
+write_stage eco
+
+# Extract after writing, because extraction drops the router's patches
+time_extracted $build eco
+report_scene_slack eco_after
+report_tns
+report_checks -path_delay max -group_path_count 3
+report_checks -path_delay min -group_path_count 3 -scenes FF
