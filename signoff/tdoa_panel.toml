@@ -78,3 +78,26 @@ output_ns = [0.0, 0.45]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_config.u_handshake.request", "u_config.u_handshake.acknowledge", "u_status.u_clear_handshake.request", "u_status.u_clear_handshake.acknowledge", "u_status.u_copy_handshake.request", "u_status.u_copy_handshake.acknowledge"]
+reason = "Gray FIFO pointers and toggle handshake requests and acknowledges, each through tdoa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_fifo.read_data", "u_fifo.read_overflow"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_handshake.held_data", "u_status.u_clear_handshake.held_data", "u_status.u_copy_handshake.held_data"]
+reason = "held handshake words, taken only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "pnl_rst_n", "ring_rst_n"]
+reason = "raw resets, asserted and released through tdoa_reset_sync in every domain that they reach"
