@@ -106,13 +106,23 @@ Runs
        whose panel 1 symbol ends short, then a sounding at start 16, comb 1.
        Panel 1 must keep its first terms and span, which shows in the
        ``span`` flags of the sounding. Four chains have slopes or curvatures
-       beyond the report fields, which must saturate.
+       beyond the report fields, which must saturate. Two more calibrations
+       follow at start 300, comb 3 and at start 20, comb 4, with
+       curvatures of 3.1e-7 to 4.6e-7 turn per subcarrier squared, of either
+       sign, on every chain of panels 0 and 1. The fit then divides large values
+       of ``gamma`` by 9 and 16 and of ``beta`` by 3 and 4, and the
+       curvature fields stay below their limit, so the rounded quotients
+       are compared with the model.
      - R3
    * - ``+test=abandon``
      - The stream of panel 2 stops after element 250 until the capture times
        out (``TIMEOUT`` 3,000) and then sends the rest of the symbol. The next
-       occasion uses the same symbol number and must be correct.
-     - R4
+       occasion uses the same symbol number and must be correct. Then a
+       sounding at comb 1 with ``TIMEOUT`` 350, which cuts every panel's
+       capture while its kept elements still arrive, and a clean sounding
+       with ``TIMEOUT`` back at 0x10000, which must carry no ``overflow``
+       flag. ``PANEL_COUNTS`` must show no dropped element at the end.
+     - R4, R11
    * - ``+test=range``
      - Every chain at (32767, 32767) in every element, a full-scale tone at
        bin 64, and a first path at bin -9.4 that is reported with a negative
@@ -152,8 +162,15 @@ Runs
        then again at 24 points of the twiddle reload that follows, then one
        panel reset at a time at 64 offsets from 0 to 189 cycles (each panel
        every 12 cycles) in calibration occasions whose other three panels are
-       checked, and a clean occasion at the end.
-     - R1, R12
+       checked. Then all four panel resets together, 100 ns long, at every
+       offset from 8 to 28 and from 122 to 142 cycles, with ``TIMEOUT``
+       4,000. The arm commit of these occasions reaches the partitions about
+       130 cycles after the descriptor is taken, so the first range moves
+       the release of the reset, and the second its assertion, across every
+       cycle of the last holding-register writes, the commit and its
+       acknowledge. Every report must carry ``reset`` and no other flag, and
+       a clean sounding ends the run.
+     - R1, R4, R12
 
 A frame of another length than six bytes is passed with its bytes 1 onward
 unchanged and must have no effect, but the answer bit in byte 0 is allowed,
@@ -177,7 +194,8 @@ What is not covered
   guide does not say which beat counts as the descriptor's acceptance.
 * Scan shift and the four-state reset simulation are separate scripts.
 
-Open misses are listed in ``tb/pending``.
+Open misses are listed in ``signoff/pending``. The twelve runs take 23 s
+together on the RTL, of which ``sweep`` takes 16 s.
 
 Checking the checks
 -------------------
@@ -191,28 +209,51 @@ bus stage and with a panel ``tready`` that ignores its reset. The
 partition RTL with bit 0 of the short count forced to 1 and with the counter
 clear condition inverted. These copies stay in the build folder.
 
+The new cases of ``sweep`` and ``abandon`` failed on the RTL before the arm
+and disarm were corrected. At an offset of 20 cycles, panels 0 to 2 were armed
+with the previous occasion's symbol and tag and reported ``timeout`` with
+``reset`` (``7f7fff2590cc100c`` against ``00000000004c100c`` under the mask
+``000000000fffffff``). After the cut captures, every panel reported
+``overflow`` in the clean occasion (``0e9e05d403080703`` against
+``0e9e05d402000703``) and ``PANEL_COUNTS`` showed 7 or 8 dropped elements.
+
 The mutation check of the sign-off command was run with these twelve runs
-and caught 28 of 30 mutants in the general draw and 17 of 20 in control
-logic. The mutants that survived every run are listed below with the
-reason.
+and caught 29 of 30 mutants in the general draw and 18 of 20 in control
+logic, hung runs included. The mutant that keeps the panel reset of
+partition 3 from the panel side of its configuration handshake is caught by
+``sweep``. With all panel resets asserted a few cycles before the arm
+commit, panel 3 is left with stale entries, the final clean sounding reports
+``overflow`` on panel 3 and ``OCCASIONS`` counts one more error report. The
+mutants that survived every run are listed below with the reason.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason it survives
-   * - The panel reset of partition 3 no longer clears the panel side of
-       its configuration handshake
-     - Only a panel reset inside the few cycles of a commit can show it, and
-       the sweep steps each panel by 12 cycles
    * - The loading flag seen by the twiddle loader's write index is stuck
        at 1
-     - No run shows a difference in the table, which every sounding checks
-   * - A pending flag of the fit moments and bit 3 of the fit divider's
-       count
-     - Every calibration of the runs still gives the model's result
-   * - The region enable of partition 1 is stuck at 1
-     - The region is then always clocked, which changes no port
+     - No input can show it. The write index is cleared by the core reset
+       that precedes every load and returns to 0 after the 64 writes of a
+       load, so the clear at the start of a load never changes it. ``sweep``
+       resets the core domain at 24 points of the load.
+   * - The pending flag of the fit moments is stuck at 1 as the condition of
+       the second moment's update
+     - No input can show it. The second moment is formed from two partial
+       sums that change only in a combine step, which is always followed by
+       the pending cycle, so an update in every cycle holds the same value
+       whenever the solver takes it.
+   * - Bit 3 of the fit divider's count is inverted
+     - No input can show it. The count then runs 8, 1, 10, 3 and so on,
+       still reaches 43 on the 44th step and is used for nothing else, so
+       the divider ends in the same cycle with the same quotient. The
+       calibrations of ``calfail`` at comb 3 and 4 pass with it.
+
+The region enable of partition 1 stuck at 1, a survivor of an earlier draw,
+is no longer drawn. It changed a port only through the disarm fault above,
+because a partition whose region stayed open drained its cut capture. Now
+that a disarm flushes the rotators, every run passed on a copy of the RTL with
+that region always clocked, so the gate changes no port that the bench sees.
 
 Four-state reset simulation
 ---------------------------

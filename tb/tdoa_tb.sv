@@ -1201,7 +1201,7 @@ module tdoa_tb;
 
     // Read the counters
     core_cycles(50);
-    if (test_name == "combfast") begin
+    if (test_name == "combfast" || test_name == "abandon") begin
       for (int node = 1; node <= 4; node++) ring_expect(node, 2, 32'h0, 32'hFFFF0000);
     end
     if (case_words[0][64] && measured_done >= 0) begin

@@ -65,6 +65,7 @@ class Occasion:
         self.lengths = {}
         self.skews = {p: rng.randrange(0, 24) for p in range(4)}
         self.missing = set()
+        self.timed_out = set()
         self.timeout = 0
         self.core_reset_at = None
         self.second_reset_at = None
@@ -181,7 +182,7 @@ class Run:
             elif kind == EVENT_STALL_AT_BEAT:
                 model_beats[panel] = beats[panel][:parameter + 1]
                 flags[panel]["timeout"] = True
-            if panel in occasion.missing:
+            if panel in occasion.missing or panel in occasion.timed_out:
                 flags[panel]["timeout"] = True
 
         # Expected reports
@@ -376,6 +377,14 @@ def calfail():
     expect(all(field["short"] for field in fields[4:8]), "panel 1 calibration ends short")
     fields = run.add(sounding(run, 16, 1, 0x0602, 0x62))
     expect([field["span"] for field in fields] == [True, False, True, True], "only panel 1 keeps its wider span")
+
+    # Divide large curvatures by comb squared without saturating the field
+    for chain, curvature in enumerate([4.6e-7, -4.6e-7, 3.1e-7, -3.9e-7]):
+        run.chains[0][chain].curvature = curvature
+        run.chains[1][chain].curvature = -curvature
+    for start, comb, tag, symbol in [(300, 3, 0x0603, 0x63), (20, 4, 0x0604, 0x64)]:
+        fields = run.add(calibration(run, start, comb, tag, symbol))
+        expect(all(60 <= abs(field["curvature"]) <= 126 for field in fields[:8]), "large curvatures below the field limit")
     return run
 
 
@@ -388,6 +397,17 @@ def abandon():
     expect(fields[2]["timeout"], "panel 2 times out")
     fields = run.add(sounding(run, 40, 2, 0x0701, 0x70))
     expect(not any(field["error"] for field in fields), "clean occasion after the abandoned capture")
+
+    # Time out every panel while its kept elements still flow
+    occasion = sounding(run, 0, 1, 0x0702, 0x71)
+    occasion.timeout = 350
+    occasion.timed_out = {0, 1, 2, 3}
+    fields = run.add(occasion)
+    expect(all(field["timeout"] for field in fields), "time-out on every panel")
+    occasion = sounding(run, 0, 1, 0x0703, 0x72)
+    occasion.timeout = 0x10000
+    fields = run.add(occasion)
+    expect(not any(field["error"] for field in fields), "clean occasion after the cut captures")
     return run
 
 
@@ -491,6 +511,20 @@ def sweep():
         occasion.events[index % 4] = (EVENT_RESET_AT_CYCLE, offset)
         fields = run.add(occasion)
         expect(all(field["reset"] == (field["panel"] == index % 4) for field in fields), "reset flag on one panel")
+
+    # Reset every panel together in each cycle around the arm commit
+    offsets = list(range(8, 29)) + list(range(122, 143))
+    for index, offset in enumerate(offsets):
+        occasion = calibration(run, 0, 1, 0x1000 + index, 0xC6 + index % 2)
+        occasion.reuse_elements = True
+
+        # Shorten TIMEOUT so that a panel that misses its arm ends within the run
+        if index == 0:
+            occasion.timeout = 4000
+        for panel in range(4):
+            occasion.events[panel] = (EVENT_RESET_AT_CYCLE, offset)
+        fields = run.add(occasion)
+        expect(all(field["reset"] and not field["timeout"] for field in fields), "reset flag alone on every panel")
     run.add(sounding(run, 0, 1, 0x0F00, 0xC4))
     return run
 
