@@ -137,23 +137,29 @@ synth: $(addsuffix -synth,$(LEVELS))
 # The partition through global placement, then its placed netlist against the RTL
 ci-flow: tdoa_panel-equivalence
 
-# Each level through the stages that exist, then the sign-off command.
-# A missing stage script or configuration fails the target by name.
+# Every level from the RTL to GDS, the sign-off command on each, then the
+# project's own checks of what the command does not measure. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := \
+  "python3 scripts/check_floorplan.py tdoa_panel" \
+  "python3 scripts/check_floorplan.py tdoa_top" \
+  "$(MAKE) --no-print-directory fourstate" \
+  "python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top" \
+  "$(MAKE) --no-print-directory trunk-report" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "python3 scripts/ir_total.py --build $(BUILD_ROOT)"
+
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  last=synth; \
-	  for stage in $(STAGES); do [ -f flow/$$stage.tcl ] || break; last=$$stage; done; \
-	  $(MAKE) --no-print-directory $$level-$$last || status=1; \
-	  if [ $$last != finish ]; then \
-	    echo "signoff: $$level stops after $$last, the next stage has no script"; status=1; \
-	  elif [ ! -f signoff/$$level.toml ]; then \
-	    echo "signoff: signoff/$$level.toml is missing"; status=1; \
-	  else \
-	    signoff run -j $(THREADS) signoff/$$level.toml || status=1; \
-	  fi; \
+	  $(MAKE) --no-print-directory $$level-finish || status=1; \
+	  signoff run -j $(THREADS) signoff/$$level.toml || status=1; \
 	done; \
-	[ $$status = 0 ] && echo "signoff: every level passed" || echo "signoff: FAIL"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== signoff: $$check"; \
+	  eval $$check || { echo "signoff: FAIL in $$check"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \
 	exit $$status
 
 clean:

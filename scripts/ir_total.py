@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Static drop of the two levels added per rail"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ("tdoa_top", "tdoa_panel")
+ITEM = re.compile(r"^drop/(\w+)$")
+FIGURE = re.compile(r"^([0-9.]+) %")
+
+
+def rail_drops(report_path):
+    """Each rail's drop in percent from one level's sign-off report."""
+    report = json.loads(Path(report_path).read_text())
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        sys.exit(f"ir total: {report_path} has no ir check")
+    drops = {}
+    for item in check.get("items", []):
+        rail = ITEM.match(item.get("name", ""))
+        value = FIGURE.match(item.get("text", ""))
+        if not rail or not value:
+            sys.exit(f"ir total: cannot read item {item.get('name')!r} of {report_path}: {item.get('text')!r}")
+        drops[rail.group(1)] = float(value.group(1))
+    if not drops:
+        sys.exit(f"ir total: {report_path} gives no rail")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, both levels together")
+    arguments = parser.parse_args()
+
+    # Read each level's drop
+    levels = {}
+    for level in LEVELS:
+        path = Path(arguments.build) / "signoff" / level / "report.json"
+        if not path.exists():
+            sys.exit(f"ir total: {path} is missing; run the level's sign-off first")
+        levels[level] = rail_drops(path)
+        print(f"ir total: {level}: " + ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(levels[level].items())))
+
+    # Add the levels per rail
+    rails = set(levels["tdoa_top"]) | set(levels["tdoa_panel"])
+    failed = False
+    for rail in sorted(rails):
+        if rail not in levels["tdoa_top"] or rail not in levels["tdoa_panel"]:
+            print(f"ir total: {rail} is missing from one level")
+            failed = True
+            continue
+        total = levels["tdoa_top"][rail] + levels["tdoa_panel"][rail]
+        verdict = "pass" if total <= arguments.limit else "FAIL"
+        failed |= verdict != "pass"
+        print(f"ir total: {rail} {total:.3f}% of the supply (limit {arguments.limit}%): {verdict}")
+
+    print("ir total: FAIL" if failed else "ir total: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
