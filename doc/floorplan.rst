@@ -90,8 +90,10 @@ Memory arrangement
 
 ASAP7 allows a macro only in R0, R180, MX or MY. The memories therefore stand
 upright, and their pins, which all lie on one long edge on M4, face the logic
-that uses them. The band starts 6 um above the partition row. That gap is a
-horizontal channel between the partitions' north pins and the memories.
+that uses them. The band starts 10 um above the partition row. That gap is a
+horizontal channel between the partitions' north pins and the memories. At
+6 um one placement left 303 router violations at IFFT bank 0, over partition
+1's north pins, so the gap was widened (see the top's first-pass record).
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +385,121 @@ that clock's chains. A chain never ends on the first stage of a synchronizer.
      - 197
 
 Chains 5 to 16 of the top are the partitions' own, joined at the top ports.
+
+Clock trunk
+-----------
+
+``core_clk`` runs from its pin at the middle of the north edge on a planned
+H-tree, built by ``flow/trunk.tcl`` in the clock tree stage. The script finds
+every leaf by query on the root net: the seven region gates (clock gate
+cells), the four partitions (by master), the two bus columns (the members of
+the placement fences) and the ungated control registers (every other scan
+flop). Every trunk cell is a ``BUFx12f_ASAP7_75t_L`` placed at a computed
+point and then legalized, and every trunk cell and net is kept from repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Position
+   * - Root
+     - 1
+     - 1.5 um below the ``core_clk`` pin
+   * - Centre
+     - 1
+     - on the die's centre line, on the trunk row halfway between the top of
+       the partition row and the core's north edge (y = 162 um)
+   * - Branch
+     - 2
+     - on the trunk row at 1/4 and 3/4 of the core width
+   * - Tap
+     - 4
+     - on the trunk row at 1/8, 3/8, 5/8 and 7/8 of the core width, one over
+       each partition (x = 57, 170, 282 and 395 um)
+   * - Leaf driver
+     - 15
+     - one per leaf: 2 um west of each gate, 1.5 um above each partition's
+       ``core_clk`` pin, and at the centroid of each bus column and of each
+       group of control registers
+   * - Pad
+     - 65
+     - ``BUFx2_ASAP7_75t_R`` cells in a chain ahead of a leaf driver
+
+Each leaf driver hangs on the nearest tap. The control registers are grouped
+by their nearest tap, so the control leaves are as many as the taps that
+have control registers near them (two in the run below). Before the trunk
+is built, each gate is moved to the centroid of its own sinks, and its enable
+register and the inverter behind it are placed beside the gate. The enable
+register stays a sink of a control leaf, so it is clocked with the balanced
+registers and not at the gate's early tap.
+
+Below the trunk, the tree builder builds the leaf trees on the gated nets, on
+the bus and control leaf nets and on ``ring_clk`` alone. A memory within
+40 um of the registers of its gate is taken off the gated net before the
+tree is built and then driven by its own copy of the nearest leaf buffer,
+hung on that buffer's input net, so that it is clocked with the registers
+around it. A memory farther away (the capture memories, whose six gated
+registers sit near the centre) stays a sink of the builder, which buffers
+the long wire. ``pnl_clk0`` to ``pnl_clk3`` run straight from their south
+pins to the partition pins above them, with no cell at the top.
+
+The insertion budget of 595 ps is split as follows, in the routed run at SS
+with the late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Delay (ps)
+   * - Pin to the root, root, centre, branch and tap
+     - 141
+   * - Leaf driver
+     - 36 to 44
+   * - Pads
+     - 0 to about 280 (25 to 30 each)
+   * - Region gate
+     - 33
+   * - Leaf tree below a gate
+     - 130 (search) to 220 (fit, 5,303 registers)
+   * - Partition, from its ``core_clk`` pin (its timing view)
+     - 151 to 167
+
+The slowest leaf sets the aim. It is the ``fit`` region, whose tree has five
+levels, and it gets no pad. The script measures the middle of each leaf's
+latency range on the placed design, adds one pad per 25 ps of its gap to the
+aim, and measures again, for at most four rounds. A partition's latency is
+the arrival at its pin plus the minimum and maximum clock tree path of its
+timing view, looked up at the slew at the pin. The placement estimate reads
+about 75 ps more insertion than the routed design, but the balance holds.
+
+The last run of the run record "Top, first pass to GDS" gave these figures
+on the flat design (the top's and the partitions' routed netlists and
+parasitics) at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Insertion, pin to any sink
+     - 424.0 to 482.9 ps
+     - 595 ps
+   * - Skew, block-wide
+     - 58.9 ps
+     - 100 ps
+   * - Skew, worst region (``ctrl``)
+     - 22.6 ps
+     - 80 ps
+   * - Worst enable slack (``search``)
+     - 400.6 ps
+     - 0 ps
+   * - Gated share of ``core_clk`` registers, bus stages aside
+     - 96.3% of 13,705
+     - 85%
+
+``make trunk-report`` prints the full table, one row per region.
 
 Checking the floorplan
 ----------------------

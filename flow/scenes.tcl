@@ -4,7 +4,7 @@
 # A session opens with the slow libraries only, so they become the scene SS and the fast ones are
 # read beside them. Cells of the same name take their delays by scene.
 proc add_fast_scene {} {
-  global lib_dir memory_masters
+  global lib_dir memory_masters level panel_build
   set slow_libraries [lmap library [get_libs *] {get_name $library}]
   define_scene SS -liberty $slow_libraries
   foreach vt {RVT LVT SLVT} {
@@ -19,6 +19,12 @@ proc add_fast_scene {} {
     if {[string match *_FF_* [get_name $library]]} {
       lappend fast_libraries [get_name $library]
     }
+  }
+
+  # Add the partition's own fast view at the top
+  if {$level eq "tdoa_top"} {
+    read_liberty $panel_build/tdoa_panel_FF.lib
+    lappend fast_libraries tdoa_panel_FF
   }
   define_scene FF -liberty $fast_libraries
 }

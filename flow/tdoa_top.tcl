@@ -9,7 +9,9 @@ set panel_offset 4.0
 set panel_channel 12.0
 set bus_column_width 8.64
 set memory_halo 2.0
-set band_gap 6.0
+# The partitions' north pins escape sideways under the banks, where M4 is blocked, and 6 um left
+# the router with 303 violations at bank 0.
+set band_gap 10.0
 set memory_inset 2.0
 set lane_gap 12.0
 set pair_gap 4.0
@@ -39,3 +41,21 @@ set top_routing_layer M7
 
 # Scan chains, in port order, by clock
 set scan_chains {core_clk core_clk core_clk core_clk ring_clk}
+
+# Clock trunk and leaf trees
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_pad_buffer BUFx2_ASAP7_75t_R
+set trunk_pad_delay 25.0
+set trunk_pad_rounds 4
+set memory_join_distance 40.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+# Insertion inside a partition from its core_clk pin, taken only while the partition's view has no tree
+set panel_insertion_plan 150.0
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10

@@ -69,3 +69,26 @@ modes = ["func"]
 input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
 
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_write.request", "u_register_write.acknowledge", "u_register_copy.request", "u_register_copy.acknowledge"]
+reason = "toggle requests and acknowledges of the ring's register handshakes, each through tdoa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_write.held_data", "u_register_copy.held_data"]
+reason = "held handshake words, taken only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "pnl_rst_n*"]
+to = ["u_panel*.core_rst_n", "u_panel*.ring_rst_n", "u_panel*.pnl_rst_n"]
+reason = "raw resets into the hardened partitions, which synchronize them in every domain inside; the partition's own sign-off checks that scheme"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "raw resets, asserted and released through tdoa_reset_sync in every domain of the top that they reach"
