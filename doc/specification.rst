@@ -342,4 +342,8 @@ When ``tlast`` comes before the 256th kept element, one more entry follows
 with ``short`` and ``last`` set and no element. When the armed symbol has
 already begun at the arm, a single entry with ``late`` and ``last`` set and no
 element is produced. ``overflow`` is set on the first entry written after a
-push found the FIFO full.
+push found the FIFO full. A commit, arm or disarm, drops every entry still in
+the rotators, late and short entries included, so a capture that the
+sequencer cuts short pushes nothing after its disarm, and a re-arm within the
+rotator's latency of a late answer loses that answer's entry (it is still
+counted in ``PANEL_COUNTS``).

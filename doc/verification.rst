@@ -27,12 +27,17 @@ Build the bench once with the simulator and run it from the repository root::
 own, and ``ring_clk`` runs at 10 ns. Every input changes 50 ps after the
 edge of its clock, to avoid a race in the simulator with flops that see
 their edge a delta later behind a clock gate. Every run starts with all
-resets held together for the minimum length of 100 ns. The last line of a run
-is ``BENCH PASS`` or ``BENCH FAIL``. A run prints ``FIGURE occasion_cycles N``
-once, with the largest occasion of the run, counted from the first element
-of the armed symbol on the earliest panel to the acceptance of the last report
-beat. The ``stalls`` run prints no figure, because its occasions overlap. A
-watchdog ends a run after 1 ms of simulated time.
+resets held low together from time 0 for the minimum length of 100 ns. A reset
+reaches its domain two or three edges after the pin falls, and until then
+a random start state can show any output high. The bench therefore offers
+nothing on the ports and holds ``rpt_tready`` and ``desc_tvalid`` low until the
+fourth edge of each clock, and it takes and judges no output before that
+edge. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``. A run prints
+``FIGURE occasion_cycles N`` once, with the largest occasion of the run,
+counted from the first element of the armed symbol on the earliest panel to
+the acceptance of the last report beat. The ``stalls`` run prints no figure,
+because its occasions overlap. A watchdog ends a run after 1 ms of simulated
+time.
 
 You regenerate the case files with ``python3 tests/generate.py`` (or with the
 names of some runs as arguments) whenever the model changes. The descriptor
@@ -47,7 +52,9 @@ Checks in every run
   the fit fields of a calibration report with ``error`` set, are masked).
   A beat with nothing expected, or an expected beat that never comes, fails.
 * ``bus_out`` equals ``bus_in`` of two ``core_clk`` cycles earlier in every
-  cycle, across every reset. ``bus_in`` is random in every cycle.
+  cycle from the third edge on, across every reset. The bus stages have no
+  reset, so ``bus_out`` is defined only after two edges. ``bus_in`` is random
+  in every cycle.
 * ``rpt_tdata``, ``rpt_tlast`` and ``rpt_tvalid`` hold while a beat is
   stalled, except when ``core_rst_n`` ends the occasion.
 * From the fourth edge after a reset pin falls to the second edge after it
@@ -418,3 +425,224 @@ The check failed, as it should, on two copies of the partition netlist. In the
 first, the ``SI`` pin of the second flop of chain 1 was tied low, and the
 trace reported chain 1 broken after one flop. In the second, the ``SE`` pin of
 that flop was tied low, and chain 1 returned 64 wrong bits out of 64.
+
+Partition testbench
+-------------------
+
+The partition testbench ``tdoa_panel_tb`` (``tb/tdoa_panel_tb.sv``) drives one
+``tdoa_panel`` at its ports and checks it against the reference model in
+``model/``. It was written from the specification (Data flow, Arithmetic and
+Partition boundary) and the interface guide (Clocks and resets, Register
+ring), not from the RTL. It is signed off with the partition as an extra
+bench, beside the top-level testbench in which the partition stands as
+``u_panel0``.
+
+Each run is selected with ``+test=NAME`` and reads
+``tests/cases/panel_NAME.hex``, which ``tests/generate_panel.py`` writes with
+fixed seeds. A case file holds a list of captures. Each capture carries the
+set for the four chains (``P``, ``S`` and ``D``), the symbol number, start,
+comb and tag, the length of the symbol in beats, the kept elements and the
+entries that the model expects. The generator builds the whole symbol, picks
+it with ``model.pick`` and rotates every kept element with
+``model.phase_accumulator`` and ``model.rotate_element`` at 12 rotator stages.
+A beat that is not kept carries its own offset in the symbol, so a wrong pick
+shows in the data.
+
+Running the bench
+~~~~~~~~~~~~~~~~~
+
+Build the bench once with the simulator and run it from the repository root::
+
+    python3 tests/generate_panel.py
+    verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
+        --top-module tdoa_panel_tb -Mdir build/panel_tb/obj \
+        rtl/common/tdoa_clock_gate.sv rtl/common/tdoa_handshake.sv \
+        rtl/common/tdoa_reset_sync.sv rtl/common/tdoa_sync.sv rtl/panel/*.sv \
+        tb/models/ICGx1_ASAP7_75t_R.sv tb/tdoa_panel_tb.sv
+    build/panel_tb/obj/Vtdoa_panel_tb +test=capture +period_ns=0.941176
+
+``+period_ns`` sets the ``core_clk`` period. ``pnl_clk`` runs at 1017.252 ps
+with a phase of 0.37 ns and ``ring_clk`` at 10 ns. ``+panel=N`` sets
+``panel_index`` (the ring node is N + 1) and ``+gaps`` drops ``axis_tvalid``
+in about one cycle in four. Every input changes 50 ps after the edge of its
+clock, and every output is sampled on the falling edge of its clock. Each run
+starts with the three resets held together for the minimum length of 100 ns.
+The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run
+after 400 us of simulated time.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* Every entry on the read side is compared with the model. A kept element
+  must carry its index, the rotated data of all four chains and the tag of
+  its arm, with ``rd_last`` on index 255 only. A short or late entry is
+  judged on its flags and tag, because it carries no element. An entry that
+  nothing expects, or an expected entry that never comes, fails.
+* ``rd_overflow`` must be set on exactly the first entry written after a
+  push found the FIFO full, and clear on every other entry.
+* ``rd_valid`` must be low from the third ``core_clk`` edge after
+  ``core_rst_n`` or ``pnl_rst_n`` falls to the first edge after it rises.
+* ``axis_tready`` must be low over the same window of ``pnl_clk`` edges for
+  ``pnl_rst_n``, and high from the third edge after it rises, whatever the
+  other resets do.
+* ``pnl_reset`` must still be low one ``core_clk`` edge after ``pnl_rst_n``
+  falls and high from the third edge, then still high one edge after the pin
+  rises and low from the third edge. It is judged only while ``core_rst_n``
+  has been high for eight cycles.
+* ``cfg_busy`` must be high in the cycle after every commit and low again
+  within 40 cycles, and low whenever no commit is outstanding.
+* Every byte on ``ring_tx_*`` is compared with the byte that entered one
+  ``ring_clk`` cycle before. A frame to this node must come back with the
+  answer bit set in byte 0 and bytes 1 onward unchanged, except bytes 2 to 5
+  of a read, which carry the register. A frame to any other node must come
+  back unchanged. ``ring_tx_frame`` must be low while the ring domain is in
+  reset.
+* ``PANEL_COUNTS`` is read after each event that changes it and compared
+  with the count that the bench keeps, saturating at 255, 255 and 65,535.
+  ``PANEL_SYMBOL`` is read with the stream idle.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it does
+   * - ``+test=capture``
+     - Captures at (start, comb) of (0, 1), (1,023, 4), (37, 2), (500, 3)
+       and a full-scale capture at (5, 1), each with its own terms and tag.
+       Holding registers are written without a commit before two symbols
+       and during them, which must not change the captures. Reads ``ID``,
+       ``PANEL_SYMBOL`` armed and idle, and ``PANEL_COUNTS``.
+   * - ``+test=capture +panel=3 +gaps +seed=4``
+     - The same captures at ring node 4, with ``axis_tvalid`` dropped in
+       random cycles.
+   * - ``+test=late``
+     - Three arms during the armed symbol, each answered late and counted.
+       A short symbol, and one that ends before its start element. A re-arm
+       at element 60 (entries of the old tag may remain, then the new
+       capture), a disarm at element 60 (no further entry, and the same
+       symbol later captures nothing), a disarm before the symbol, and two
+       arms before either symbol. Then the first beat of the armed symbol
+       is sent 0 to 16 panel cycles after the commit, with the start and
+       symbol changing each time, and every outcome must be either a late
+       answer or the whole capture. ``PANEL_CTRL.clear`` at the end.
+   * - ``+test=overflow``
+     - ``region_en`` low for a whole capture (eight entries held, 248
+       dropped and counted), then low until element 100 of a capture at
+       comb 2 (the first entry carries ``overflow`` from the drops before,
+       and the first entry after the new drops carries it too), then a
+       clean capture.
+   * - ``+test=saturate``
+     - 258 late answers, 257 short captures and 266 captures with the region
+       closed, which saturate all three counts, with reads on both sides of
+       the drop limit. Then a clear and a capture whose first entry carries
+       ``overflow``.
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+5``
+     - From a random start: each reset alone and all together at element 100
+       of a capture (the panel is disarmed, except by ``ring_rst_n``, and the
+       counts are kept, except by ``pnl_rst_n``), a beat offered in
+       ``pnl_rst_n``, a late answer to an arm that follows only the first
+       beat of a symbol after ``pnl_rst_n``, symbol 0 armed after
+       ``pnl_rst_n`` with no beat seen, ``PANEL_COUNTS`` and ``PANEL_SYMBOL``
+       read during a 400 ns ``pnl_rst_n``, a ring read in the first cycle
+       after ``ring_rst_n``, and ``pnl_rst_n`` and ``core_rst_n`` each moved
+       across one commit. Asserted from 4 cycles before to 16 cycles after
+       the commit, the panel must end disarmed. With the commit from 3 cycles
+       before to 6 cycles after the release, a commit taken on the second
+       edge after the rise or earlier must be lost, and one on the fourth or
+       later must arm.
+   * - ``+test=ring +panel=3``
+     - Reset values, registers that do not exist, a write to ``ID``, reads
+       and writes to every other node, writes that must not clear
+       (``PANEL_CTRL`` to other nodes, other registers with bit 0 set,
+       ``PANEL_CTRL`` with bit 0 clear, frames of 2 to 8 bytes), reads of
+       4 and 8 bytes, counts kept through ``ring_rst_n``, ``ring_rst_n``
+       and ``pnl_rst_n`` at each byte of a clear, and a clear between
+       counted captures.
+
+A frame of another length that reaches this node must still come back with
+the answer bit, because the node cannot know the length when it passes
+byte 0.
+
+Results
+~~~~~~~
+
+All seven runs pass on the RTL. They took 0.9 s together on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Entries checked
+   * - ``capture``
+     - 6 us
+     - 1,280
+   * - ``capture +panel=3 +gaps``
+     - 8 us
+     - 1,280
+   * - ``late``
+     - 14 us
+     - 1,250
+   * - ``overflow``
+     - 2 us
+     - 434
+   * - ``saturate``
+     - 115 us
+     - 3,156
+   * - ``resets``
+     - 37 us
+     - 3,105
+   * - ``ring``
+     - 22 us
+     - 567
+
+The mutation check of the sign-off command was run on a copy of the
+partition's configuration with this bench added. It caught 29 of 30 mutants
+in the general draw and 19 of 20 in control logic. In the same draw the
+top-level testbench alone catches 28 of 30 and 15 of 20, and this bench
+alone 28 of 30 and 19 of 20. Only the top-level testbench counts at a
+release. The mutant that this bench misses and the top-level testbench
+catches leaves the valid bits of the partition's sideband delay line set
+through a reset or a disarm. No run here shows it, because no entry of a cut
+capture came out after any reset with the mutant either, and the interface
+guide allows entries of a re-armed or disarmed capture to remain. The two
+survivors of both benches are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test shows it
+   * - The panel reset no longer reaches the panel side of the ring's
+       register handshakes (``panel_reset`` stuck at 0 in
+       ``panel_reset | ring_reset_panel``)
+     - Not shown. The counters are cleared by the same reset, so a clear or
+       copy that the reset cuts off, or repeats, leaves the same values at
+       the ring. ``pnl_rst_n`` at each byte of a clear and during a long
+       reset gives the same reads with the mutant.
+   * - The clear handshake's panel side takes its data while idle rather
+       than on the transfer (``request_synced`` inverted in
+       ``request_synced != acknowledge``)
+     - Not shown. The panel side takes the request about 3 ns after the
+       ring side raises it, and the ring side can change the data only at
+       its next edge, 10 ns later, so the data is the same either way.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* The synchronizers are simulated without metastability, so the third-edge
+  case of every crossing is reached only where the clock phases give it.
+* Arms less than the rotator's latency apart during one symbol were seen to
+  count every late answer in ``PANEL_COUNTS`` while only the first late entry
+  reached the read side (258 counted, 1 entry). The specification does not
+  say whether a re-arm discards an entry in flight, so the ``saturate`` run
+  waits for each late entry before it arms again.
+* A clear that meets a counted event is not checked, because either order
+  may win.
+* ``scan_en`` is held at 0. Scan shift is covered by the scan flush script.
+
+The entry comparison was seen to fail on a copy of ``panel_capture.hex`` with
+bit 40 of the expected data of element 7 of the first capture inverted.

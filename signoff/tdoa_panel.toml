@@ -101,3 +101,18 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "pnl_rst_n", "ring_rst_n"]
 reason = "raw resets, asserted and released through tdoa_reset_sync in every domain that they reach"
+
+# the partition's own testbench, at its ports
+[[extra_bench]]
+top = "tdoa_panel_tb"
+files = ["tb/tdoa_panel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=capture",
+  "+test=capture +panel=3 +gaps +seed=4",
+  "+test=late",
+  "+test=overflow",
+  "+test=saturate",
+  "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=ring +panel=3",
+]
