@@ -176,6 +176,14 @@ module tdoa_tb;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // Start of the run
+  //
+  // Every reset pin is low from time 0 and reaches its domain two or three
+  // edges later, so an output is neither taken nor judged before the fourth
+  // edge of its own clock. Until then a random start state can show any
+  // ready or valid high, and the bench offers nothing and holds rpt_tready low.
+  localparam int START_EDGES = 4;
+
   // Reset windows
   //
   // Ports must be quiet from the fourth edge after a reset pin falls to the
@@ -231,6 +239,9 @@ module tdoa_tb;
   end
 
   // Sample bus pass-through
+  //
+  // The bus stages have no reset. bus_out holds bus_in only from the second
+  // edge after time 0, so it is judged from the third.
   logic [511:0] bus_history [2];
   int bus_edges = 0;
 
@@ -259,17 +270,20 @@ module tdoa_tb;
   bit hold_reports = 1'b0;
 
   always @(posedge core_clk) begin
+    bit started;
+    started = core_cycle >= START_EDGES - 1;
+
     if (held_valid && core_rst_n && core_high_edges >= 4) begin
       if (!rpt_tvalid || rpt_tdata !== held_data || rpt_tlast !== held_last) begin
         fail($sformatf("report beat changed while stalled: %016h last %0d, was %016h last %0d valid %0d",
                        rpt_tdata, rpt_tlast, held_data, held_last, rpt_tvalid));
       end
     end
-    held_valid <= rpt_tvalid && !rpt_tready;
+    held_valid <= started && rpt_tvalid && !rpt_tready;
     held_data <= rpt_tdata;
     held_last <= rpt_tlast;
 
-    if (rpt_tvalid && rpt_tready) begin
+    if (started && rpt_tvalid && rpt_tready) begin
       if (expect_data.size() == 0 && tolerate_reports && !core_rst_n) begin
         note($sformatf("%t: report beat %016h taken as core_rst_n falls", $realtime, rpt_tdata));
       end else if (expect_data.size() == 0) begin
@@ -294,7 +308,7 @@ module tdoa_tb;
       end
     end
 
-    rpt_tready <= #(DRIVE_NS) hold_reports ? 1'b0 : random_stalls ? ($urandom_range(0, 2) != 0) : 1'b1;
+    rpt_tready <= #(DRIVE_NS) (hold_reports || !started) ? 1'b0 : random_stalls ? ($urandom_range(0, 2) != 0) : 1'b1;
   end
 
   // Descriptor acceptance
@@ -380,6 +394,12 @@ module tdoa_tb;
         @(negedge panel_clock[p]);
         panel_reset_n[p] = 1'b1;
       end
+    end
+
+    // Offer the stream once the panel reset has acted
+    initial begin
+      repeat (START_EDGES) @(posedge panel_clock[p]);
+      panel_tvalid[p] <= #(DRIVE_NS) 1'b1;
     end
 
     // Ready rules
@@ -527,7 +547,9 @@ module tdoa_tb;
   longint rx_start_cycle = 0;
 
   always @(posedge ring_clk) begin
-    if (ring_tx_frame) begin
+    if (ring_cycle < START_EDGES - 1) begin
+      tx_length <= 0;
+    end else if (ring_tx_frame) begin
       if (tx_length == 0) tx_start_cycle <= ring_cycle;
       if (tx_length < 6) last_tx[tx_length] <= ring_tx_data;
       tx_length <= tx_length + 1;
@@ -1156,7 +1178,6 @@ module tdoa_tb;
     panel_phase_ns[1] = 0.377;
     panel_phase_ns[2] = 0.702;
     panel_phase_ns[3] = 0.911;
-    for (int p = 0; p < 4; p++) panel_tvalid[p] = 1'b1;
 
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
