@@ -57,7 +57,10 @@ if {$level eq "tdoa_top"} {
   set panel_master [[$block findInst [lindex $panels 0]] getMaster]
   set panel_width [expr {[$panel_master getWidth] / 1000.0}]
   set panel_height [expr {[$panel_master getHeight] / 1000.0}]
-  set row_width [expr {4 * $panel_width + 3 * $panel_channel}]
+  # Snap the partition pitch, not each position, so every channel stays
+  # within its limit while the partitions keep the top's M5 pin grid.
+  set panel_pitch [snap_down [expr {$panel_width + $panel_channel}] 1.728]
+  set row_width [expr {4 * $panel_width + 3 * ($panel_pitch - $panel_width)}]
   set least_width [expr {$row_width + 2 * ($bus_column_width + $memory_halo) - 2 * $core_margin}]
   if {$core_width < $least_width} {
     puts "floorplan: core width [format %.1f $core_width] um widened to [format %.1f $least_width] um for the partition row"
@@ -83,7 +86,7 @@ if {$level eq "tdoa_top"} {
   set panel_y [snap $panel_offset 0.27]
   set panel_x {}
   foreach panel $panels {
-    set x [snap_down [expr {$row_x + [llength $panel_x] * ($panel_width + $panel_channel)}] 1.728]
+    set x [expr {$row_x + [llength $panel_x] * $panel_pitch}]
     lappend panel_x $x
     place_macro -macro_name $panel -location [list $x $panel_y] -orientation R0
   }

@@ -20,7 +20,7 @@ CLOCK_PORTS = {
 PARTITION = "tdoa_panel"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SHIFT_PERIOD_NS = 10.0
-NETLIST_STAGES = ["finish", "route", "cts", "place"]
+NETLIST_STAGES = ["final", "route", "cts", "place"]
 
 # Marker 1101 in the first bits, then 0011 repeated
 PATTERN = [1, 0, 1, 1] + [0, 0, 1, 1] * 15
