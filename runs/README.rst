@@ -3,7 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst
 setup slack at SS (0.63 V, 100 C) with 5% OCV; hold is the worst hold slack
-at FF. A dash means that the stage was not reached. Figures that rest on the
+at FF. A dash means that the stage was not reached. DRC counts markers that
+sign-off judges (rules that stock blocks also break are left out), and cells
+are after synthesis.
+
+RTL freeze: the RTL is frozen at commit da78494. From then on an RTL change
+needs a reason from a report, a review or a failing test. Figures that rest on the
 memories' typical-only timing views are estimates.
 
 .. list-table::
@@ -53,3 +58,47 @@ memories' typical-only timing views are estimates.
      - -
      - 32,850
      - 5,594
+   * - `Partition first pass <2026-12-23-panel-first-pass.rst>`_ (run D)
+     - 95302c6
+     - tdoa_panel
+     - GDS, sign-off
+     - +29.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 28,419
+     - 5,223
+   * - `Top first pass <2026-12-23-top-first-pass.rst>`_
+     - 52e91cc
+     - tdoa_top
+     - GDS, sign-off
+     - +40.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 49,590
+     - 11,046
+   * - `Sign-off of both levels <2026-12-23-signoff.rst>`_
+     - da78494
+     - tdoa_panel
+     - SIGNOFF PASS
+     - +35.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 27,769
+     - 5,165
+   * - `Sign-off of both levels <2026-12-23-signoff.rst>`_
+     - da78494, 52e91cc
+     - tdoa_top
+     - SIGNOFF PASS
+     - +38.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 49,590
+     - 11,046
