@@ -25,7 +25,7 @@ plan and the requirements.
        open while either of its resets is asserted. The sequencer closes idle
        regions after reset. The minimum reset length (100 ns) covers the
        synchronizer, the enable register and two gated edges.
-     - Testbench reset runs from a random start. The four-state reset
+     - Testbench reset and sweep runs from a random start. The four-state reset
        simulation cannot show this fault, because an unknown enable passes
        unknown clock edges that the simulator counts as edges.
    * - R2
@@ -34,7 +34,8 @@ plan and the requirements.
        against 100 ps of skew block-wide and 80 ps per region.
      - Enable registers are ordinary balanced leaves beside their gates. The
        enable path pays the gate's early clock.
-     - Trunk report (pending, clock tree not built yet)
+     - Trunk report on the flat top (enable slack at least 451 ps, skew
+       46 ps block-wide) and sign-off's clock checks at both levels
    * - R3
      - high
      - A fit kept in the calibration's own element units is wrong for a
@@ -79,7 +80,7 @@ plan and the requirements.
        about 840.
      - The bus passes beside the memory band, and the floorplan keeps every
        vertical cut under 70% of M4 and M6 tracks.
-     - Floorplan derivation; global route (pending)
+     - Floorplan derivation; global route of the top with no overflow
    * - R9
      - medium
      - The top's own 18,000 cells do not cover the bus, 16 multipliers, the
@@ -93,7 +94,8 @@ plan and the requirements.
        2% share.
      - The 3% is shared as 0.75% in a partition and 2.25% at the top. Feeds
        are pad areas.
-     - Static drop at the floorplan (pending)
+     - Static drop at the floorplan and in sign-off at both levels, added
+       per rail by the project's drop script
    * - R11
      - medium
      - One boundary register in the pop loop fills all eight FIFO entries at
