@@ -53,7 +53,9 @@ own, so the channels alternated. The floorplan now snaps the pitch, and all
 three channels are 10.8 um. The partition's database was rebuilt with the
 same GDS (sha256 46c5b2da...), so its verdict still holds. The top was
 rebuilt (setup +34.8 ps at SS, hold +10.1 ps at FF in the flow) and signed off
-again; ``tdoa_top_signoff.txt`` holds that run's lines.
+again at 03:01: SIGNOFF PASS with 29 checks passed, setup +44.3 ps at SS,
+hold +8.9 ps at FF, 123.0 mW. ``tdoa_top_signoff.txt`` holds that run's
+lines.
 
 Project checks
 --------------
@@ -64,7 +66,8 @@ On the rebuilt top: the trunk report passed (insertion 423.7 to 469.6 ps,
 flush returned the pattern through all 3 partition chains and all 17 top
 chains of the final netlists; the floorplan check passed 17 of 17 items on
 the partition and 28 of 28 on the top; the four-state reset run passed. The
-static drop of the two levels added per rail is in ``ir_total.txt``.
+static drop of the two levels added per rail is 1.75% on VDD and 1.46% on
+VSS against 3% (``ir_total.txt``).
 
 Not checked: the memories have typical-only views, so memory paths and the
 memories' power are estimates. ASAP7 has no LVS deck, so LVS traced metal to

@@ -95,10 +95,10 @@ memories' typical-only timing views are estimates.
      - da78494, 52e91cc
      - tdoa_top
      - SIGNOFF PASS
-     - +38.7
+     - +44.3
      - 0
-     - +8.2
+     - +8.9
      - 0
      - 0
      - 49,590
-     - 11,046
+     - 11,204
