@@ -24,36 +24,9 @@ if {$level eq "tdoa_top"} {
   # The register stays an ordinary leaf of the balanced tree, so only its place is set here.
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     set gate_inst [$block findInst [get_full_name $gate]]
-    set box [$gate_inst getBBox]
-    set net [[$gate_inst findITerm ENA] getNet]
-    set path {}
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      lappend path $driver
-      if {[$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    set register [lindex $path end]
-    if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
-      error "cts: no enable register found behind [get_full_name $gate]"
-    }
-    set x [$box xMax]
-    foreach inst [lreverse $path] {
-      $inst setLocation $x [$box yMin]
-      $inst setPlacementStatus PLACED
-      set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-    puts "cts: [llength $path] cells from [$register getName] placed beside [get_full_name $gate]"
+    set path [enable_path $gate_inst]
+    place_beside $gate_inst $path
+    puts "cts: [llength $path] cells from [[lindex $path end] getName] placed beside [get_full_name $gate]"
   }
   detailed_placement
 

@@ -45,6 +45,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 
+source flow/odb.tcl
+
 proc load_stage {previous} {
   global build level
   read_db $build/$previous.odb

@@ -3,11 +3,6 @@
 set block [ord::get_db_block]
 set synchronizer_first_stage *.stage1*
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
-
 proc port_terminal {block port} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {

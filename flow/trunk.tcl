@@ -8,11 +8,6 @@ proc microns {value} {
   return [expr {$value / 1000.0}]
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
-
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -46,11 +41,6 @@ proc clock_loads {net} {
   return $loads
 }
 
-proc is_repeater {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match INV* $name]}]
-}
-
 # Buffer the given pins with one new cell and return it
 proc trunk_buffer {cell name pins x y} {
   set names [lmap iterm $pins {pin_name $iterm}]
@@ -63,15 +53,6 @@ proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
     }
   }
   return NULL
@@ -125,38 +106,12 @@ dict for {region gate} $gates {
 # arrive one leaf tree early and break both skew limits.
 set enable_registers {}
 dict for {region gate} $gates {
-  set net [[$gate findITerm ENA] getNet]
-  set path {}
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    lappend path $driver
-    if {[$driver findITerm CLK] ne "NULL" || ![is_repeater $driver]} {
-      break
-    }
-    set net [[input_iterm $driver] getNet]
-  }
+  set path [enable_path $gate]
   set register [lindex $path end]
-  if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
-    error "trunk: no enable register found behind the gate of $region"
-  }
   if {[[$register findITerm CLK] getNet] ne $clock_net} {
     error "trunk: enable register [$register getName] is not on the ungated $clock_port"
   }
-  set box [$gate getBBox]
-  set x [$box xMax]
-  foreach inst [lreverse $path] {
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-  }
+  place_beside $gate $path
   dict set enable_registers $region $register
   puts "trunk: enable register [$register getName] beside the gate of $region"
 }

@@ -1,0 +1,63 @@
+# Database helpers shared by the placement and clock stages
+
+# Centre of a cell in microns
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Tell a buffer or an inverter by its master's name
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+
+# The cell's first signal input pin
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The cells from a clock gate's enable back to its register
+# The path follows buffers and inverters only, and ends on the register, which comes last.
+# An enable that is not registered behind repeaters is an error.
+proc enable_path {gate} {
+  set net [[$gate findITerm ENA] getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend path $driver
+    if {[$driver findITerm CLK] ne "NULL" || ![is_repeater $driver]} {
+      break
+    }
+    set net [[input_iterm $driver] getNet]
+  }
+  set register [lindex $path end]
+  if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+    error "no enable register found behind the clock gate [$gate getName]"
+  }
+  return $path
+}
+
+# Place a path's cells in a row to the right of a gate, the register first
+proc place_beside {gate path} {
+  set box [$gate getBBox]
+  set x [$box xMax]
+  foreach inst [lreverse $path] {
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
