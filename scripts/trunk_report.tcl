@@ -1,4 +1,8 @@
 # Core clock trunk report
+#
+# This check reads the finished design and sources none of the flow's scripts, so that a fault
+# in the flow's own helpers (the bus stage search, the net walks) cannot hide itself here. Its
+# helpers are therefore written again below rather than shared with flow/.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
