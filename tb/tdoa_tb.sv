@@ -8,6 +8,7 @@ module tdoa_tb;
   localparam int OCCASION_WORDS = 1064;
   localparam int CASE_DEPTH = 32768;
   localparam int EXPECT_WORD = 8;
+  localparam int ALTERNATE_WORD = 24;
   localparam int ELEMENT_WORD = 40;
   localparam int CONTROL_WORDS = 40;
   localparam int LEAD_CYCLES = 300;
@@ -30,6 +31,14 @@ module tdoa_tb;
   localparam int EVENT_RESET_AT_BEAT = 2;
   localparam int EVENT_STALL_AT_BEAT = 3;
   localparam int EVENT_RESET_AT_CYCLE = 4;
+  localparam int EVENT_SINGLE_BEAT = 5;
+
+  localparam int HOLD_RUN = 0;
+  localparam int HOLD_CUT = 1;
+  localparam int HOLD_PAUSED = 2;
+  localparam int HOLD_SINGLE = 3;
+  localparam int HOLD_OFFERED = 4;
+  localparam int HOLD_RESUME = 5;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -261,12 +270,19 @@ module tdoa_tb;
   logic [63:0] expect_data [$];
   logic [63:0] expect_mask [$];
   bit expect_last [$];
+  bit expect_has_alternate [$];
+  logic [63:0] alternate_data [$];
+  logic [63:0] alternate_mask [$];
+  bit alternate_last [$];
   longint report_done_cycle = 0;
   int reports_done = 0;
   bit held_valid = 1'b0;
   logic [63:0] held_data = '0;
   bit held_last = 1'b0;
   bit tolerate_reports = 1'b0;
+  int alternate_errors = 0;
+  int race_captures [4] = '{0, 0, 0, 0};
+  int race_lates [4] = '{0, 0, 0, 0};
   bit hold_reports = 1'b0;
 
   always @(posedge core_clk) begin
@@ -292,14 +308,32 @@ module tdoa_tb;
         logic [63:0] data;
         logic [63:0] mask;
         bit last;
+        bit has_alternate;
+        logic [63:0] other_data;
+        logic [63:0] other_mask;
+        bit other_last;
         data = expect_data.pop_front();
         mask = expect_mask.pop_front();
         last = expect_last.pop_front();
-        if ((rpt_tdata & mask) !== (data & mask) || rpt_tlast !== last) begin
+        has_alternate = expect_has_alternate.pop_front();
+        other_data = alternate_data.pop_front();
+        other_mask = alternate_mask.pop_front();
+        other_last = alternate_last.pop_front();
+
+        // An arm that meets the first beat of its symbol may capture or answer late
+        if ((rpt_tdata & mask) === (data & mask) && rpt_tlast === last) begin
+          note($sformatf("%t: report %016h last %0d matches", $realtime, rpt_tdata, rpt_tlast));
+          if (has_alternate) race_captures[rpt_tdata[17:16]]++;
+        end else if (has_alternate && (rpt_tdata & other_mask) === (other_data & other_mask) && rpt_tlast === other_last) begin
+          note($sformatf("%t: report %016h last %0d matches the alternate", $realtime, rpt_tdata, rpt_tlast));
+          alternate_errors += int'(other_data[19]) - int'(data[19]);
+          race_lates[rpt_tdata[17:16]]++;
+        end else if (has_alternate) begin
+          fail($sformatf("report beat %016h last %0d, expected %016h last %0d under mask %016h or %016h last %0d under mask %016h",
+                         rpt_tdata, rpt_tlast, data, last, mask, other_data, other_last, other_mask));
+        end else begin
           fail($sformatf("report beat %016h last %0d, expected %016h last %0d under mask %016h",
                          rpt_tdata, rpt_tlast, data, last, mask));
-        end else begin
-          note($sformatf("%t: report %016h last %0d matches", $realtime, rpt_tdata, rpt_tlast));
         end
         if (last) begin
           report_done_cycle <= core_cycle;
@@ -338,6 +372,9 @@ module tdoa_tb;
   int armed_done [4];
   int armed_beats [4];
   logic [7:0] reset_symbol [4];
+  real panel_reset_hold_ns [4];
+  int hold_state [4];
+  logic [7:0] single_symbol [4];
 
   function automatic logic [127:0] filler(input int beat, input int panel);
     logic [127:0] word;
@@ -390,7 +427,7 @@ module tdoa_tb;
         @(negedge panel_clock[p]);
         panel_reset_request[p] = 1'b0;
         panel_reset_n[p] = 1'b0;
-        #(RESET_NS);
+        #(panel_reset_hold_ns[p]);
         @(negedge panel_clock[p]);
         panel_reset_n[p] = 1'b1;
       end
@@ -455,7 +492,25 @@ module tdoa_tb;
       end
       if (go_pending && skew > 0) skew--;
 
-      if (stall > 0) begin
+      // Pause the stream between beats, or offer one single-beat symbol
+      if (hold_state[p] == HOLD_SINGLE) begin
+        hold_state[p] = HOLD_OFFERED;
+        panel_tuser[p] <= #(DRIVE_NS) single_symbol[p];
+        panel_tdata[p] <= #(DRIVE_NS) filler(0, p);
+        panel_tlast[p] <= #(DRIVE_NS) 1'b1;
+        panel_tvalid[p] <= #(DRIVE_NS) 1'b1;
+      end else if (hold_state[p] == HOLD_OFFERED && taken) begin
+        hold_state[p] = HOLD_PAUSED;
+        panel_tvalid[p] <= #(DRIVE_NS) 1'b0;
+      end else if (hold_state[p] == HOLD_RESUME) begin
+        hold_state[p] = HOLD_RUN;
+        idle_symbol++;
+        beat = 0;
+        panel_tuser[p] <= #(DRIVE_NS) 8'(8'hE0 + idle_symbol % 16);
+        panel_tdata[p] <= #(DRIVE_NS) filler(0, p);
+        panel_tlast[p] <= #(DRIVE_NS) 1'b0;
+        panel_tvalid[p] <= #(DRIVE_NS) 1'b1;
+      end else if (stall > 0) begin
         stall--;
         if (stall == 0) panel_tvalid[p] <= #(DRIVE_NS) 1'b1;
       end else if (taken) begin
@@ -506,6 +561,10 @@ module tdoa_tb;
               break_pending = 1'b0;
               reset_after_last = 1'b1;
             end
+            if (hold_state[p] == HOLD_CUT) begin
+              hold_state[p] = HOLD_PAUSED;
+              panel_tvalid[p] <= #(DRIVE_NS) 1'b0;
+            end
           end
         end
       end
@@ -533,6 +592,9 @@ module tdoa_tb;
       panel_low_edges[p] = 0;
       panel_high_edges[p] = 0;
       reset_symbol[p] = 8'h00;
+      panel_reset_hold_ns[p] = RESET_NS;
+      hold_state[p] = HOLD_RUN;
+      single_symbol[p] = 8'h00;
       panel_tuser[p] = 8'(8'hE0 + idle_symbol % 16);
       panel_tdata[p] = filler(0, p);
     end
@@ -701,6 +763,52 @@ module tdoa_tb;
     end
   endtask
 
+  // Paused streams
+  task automatic wait_hold(input int panel, input int state, input string where);
+    int cycles;
+    cycles = 0;
+    while (hold_state[panel] != state && cycles < 2000) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    if (hold_state[panel] != state) fail($sformatf("panel %0d stream never reached %s", panel, where));
+  endtask
+
+  // Reset a paused panel, then offer one single-beat symbol
+  //
+  // The stream pauses in the middle of a symbol before the reset, so the
+  // beat after the reset must still begin a new symbol. The stream pauses
+  // again after that beat, so PANEL_SYMBOL only shows the symbol if the beat
+  // was taken as a first beat, and an arm for it must answer late.
+  task automatic panel_single_symbol(input int p, input logic [7:0] symbol);
+    // Pause in the middle of an idle symbol
+    hold_state[p] = HOLD_CUT;
+    wait_hold(p, HOLD_PAUSED, "a pause inside a symbol");
+    note($sformatf("%t: panel %0d stream paused inside a symbol", $realtime, p));
+
+    // Hold the panel reset for 600 ns and read the registers in it
+    panel_reset_hold_ns[p] = 600.0;
+    panel_reset_request[p] = 1'b1;
+    wait (!panel_reset_n[p]);
+    repeat (12) @(posedge ring_clk);
+    ring_expect(p + 1, 3, 32'h0, 32'h1FF);
+    ring_expect(p + 1, 2, 32'h0);
+    if (panel_reset_n[p] !== 1'b0) fail($sformatf("pnl_rst_n%0d rose before its registers were read", p));
+    wait (panel_reset_n[p]);
+    panel_reset_hold_ns[p] = RESET_NS;
+
+    // Read the reset value until a symbol begins
+    repeat (12) @(posedge ring_clk);
+    ring_expect(p + 1, 3, 32'h0, 32'h1FF);
+
+    // Offer the symbol and read it back
+    single_symbol[p] = symbol;
+    hold_state[p] = HOLD_SINGLE;
+    wait_hold(p, HOLD_PAUSED, "a pause after its single-beat symbol");
+    repeat (12) @(posedge ring_clk);
+    ring_expect(p + 1, 3, {24'h0, symbol}, 32'h1FF);
+  endtask
+
   // Occasion
   longint largest_occasion = 0;
   longint measured_first = 0;
@@ -711,11 +819,19 @@ module tdoa_tb;
     for (int index = 0; index < count; index++) begin
       logic [127:0] word;
       logic [127:0] mask;
+      logic [127:0] other_word;
+      logic [127:0] other_mask;
       word = case_words[base + EXPECT_WORD + 2 * index];
       mask = case_words[base + EXPECT_WORD + 2 * index + 1];
+      other_word = case_words[base + ALTERNATE_WORD + 2 * index];
+      other_mask = case_words[base + ALTERNATE_WORD + 2 * index + 1];
       expect_data.push_back(word[63:0]);
       expect_last.push_back(word[64]);
       expect_mask.push_back(mask[63:0]);
+      expect_has_alternate.push_back(case_words[base][20]);
+      alternate_data.push_back(other_word[63:0]);
+      alternate_last.push_back(other_word[64]);
+      alternate_mask.push_back(other_mask[63:0]);
     end
   endtask
 
@@ -772,6 +888,7 @@ module tdoa_tb;
     longint start_cycle;
     longint cycles;
     bit clean;
+    int lead;
 
     base = occasion_base(index);
     control = case_words[base];
@@ -782,6 +899,7 @@ module tdoa_tb;
     core_reset = control[8];
     streams = !control[9];
     timeout = control[95:64];
+    lead = (control[111:96] != 0) ? int'(control[111:96]) : LEAD_CYCLES;
     note($sformatf("%t: occasion %0d of %s, %0d report beats expected", $realtime, index, test_name, expected_beats));
 
     // Prepare the occasion
@@ -838,6 +956,13 @@ module tdoa_tb;
       end
     end
 
+    // Leave panels paused after a single-beat symbol of the armed number
+    for (int p = 0; p < 4; p++) begin
+      if (int'(case_words[base + 4 + p][31:24]) == EVENT_SINGLE_BEAT) begin
+        panel_single_symbol(p, case_words[base + 4 + p][23:16]);
+      end
+    end
+
     // Send the descriptor
     reports_before = reports_done;
     push_expected(base, expected_beats);
@@ -846,10 +971,11 @@ module tdoa_tb;
     note($sformatf("%t: descriptor accepted at cycle %0d", $realtime, accepted));
     if (streams) begin
       automatic int elements = element_base;
+      automatic int lead_cycles = lead;
       panel_cycle_reset(base, accepted);
       fork
         begin
-          core_cycles(LEAD_CYCLES);
+          core_cycles(lead_cycles);
           start_streams(base, elements, 1'b0);
         end
       join_none
@@ -898,6 +1024,10 @@ module tdoa_tb;
       expect_data.delete();
       expect_mask.delete();
       expect_last.delete();
+      expect_has_alternate.delete();
+      alternate_data.delete();
+      alternate_mask.delete();
+      alternate_last.delete();
       return;
     end
 
@@ -910,11 +1040,21 @@ module tdoa_tb;
         break;
       end
     end
+    for (int p = 0; p < 4; p++) begin
+      if (hold_state[p] == HOLD_PAUSED) begin
+        hold_state[p] = HOLD_RESUME;
+        wait_hold(p, HOLD_RUN, "its idle symbols again");
+      end
+    end
     if (!finished) begin
       fail($sformatf("occasion %0d gave %0d of its %0d report beats", index, expected_beats - expect_data.size(), expected_beats));
       expect_data.delete();
       expect_mask.delete();
       expect_last.delete();
+      expect_has_alternate.delete();
+      alternate_data.delete();
+      alternate_mask.delete();
+      alternate_last.delete();
       return;
     end
     measured_first = descriptor_first_cycle;
@@ -937,7 +1077,7 @@ module tdoa_tb;
       end
       cycles = report_done_cycle - start_cycle;
       if (cycles > largest_occasion) largest_occasion = cycles;
-      clean = !random_stalls && control[17:8] == 0;
+      clean = !random_stalls && control[17:8] == 0 && control[111:96] == 0;
       for (int p = 0; p < 4; p++) begin
         int kind;
         kind = int'(case_words[base + 4 + p][31:24]);
@@ -1238,11 +1378,21 @@ module tdoa_tb;
       end
     end
     if (case_words[0][64]) begin
-      ring_expect(0, 4, case_words[0][63:32]);
+      // Count the error flags of alternate reports
+      ring_expect(0, 4, case_words[0][63:32] + {16'(alternate_errors), 16'h0});
       ring_expect(0, 2, {24'h0, case_words[0][79:72]}, 32'hF1);
     end
 
     if (expect_data.size() > 0) fail($sformatf("%0d expected report beats never came", expect_data.size()));
+
+    // Check that the arm sweep crossed the arm on every panel
+    for (int p = 0; p < 4; p++) begin
+      if (race_captures[p] + race_lates[p] > 0) begin
+        note($sformatf("panel %0d: %0d late answers and %0d captures in the arm sweep", p, race_lates[p], race_captures[p]));
+        if (race_captures[p] == 0 || race_lates[p] == 0) fail($sformatf("the arm sweep never crossed the arm on panel %0d", p));
+      end
+    end
+
     if (!stopping) begin
       stopping = 1'b1;
       if (largest_occasion > 0) begin
