@@ -18,6 +18,8 @@ set insertion_limit 595.0
 set block_skew_limit 100.0
 set region_skew_limit 80.0
 set gated_share_limit 85.0
+set panel_insertion_limit 350.0
+set panel_skew_limit 80.0
 
 proc need {file} {
   if {![file exists $file]} {
@@ -304,6 +306,37 @@ if {$block_skew > $block_skew_limit} {
 if {$share < $gated_share_limit} {
   lappend failures "gated share is [format %.1f $share]%"
 }
+# Report the panel and ring clocks from the pin to every register
+# Only the flat reading sees the registers inside the partitions.
+if {$source eq "flat"} {
+  puts [format "%-8s %7s %7s %7s %7s" clock sinks min_ps max_ps skew_ps]
+  foreach clock {pnl_clk0 pnl_clk1 pnl_clk2 pnl_clk3 ring_clk} {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {[llength $pins] == 0} {
+      lappend failures "$clock reaches no register"
+      continue
+    }
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    set skew [expr {$high - $low}]
+    puts [format "%-8s %7d %7.1f %7.1f %7.1f" $clock [llength $pins] $low $high $skew]
+    if {[string match pnl_clk* $clock]} {
+      if {$high > $panel_insertion_limit} {
+        lappend failures "$clock insertion reaches [format %.1f $high] ps"
+      }
+      if {$skew > $panel_skew_limit} {
+        lappend failures "$clock skew is [format %.1f $skew] ps"
+      }
+    }
+  }
+  puts [format "panel    limits: insertion %.0f ps, skew %.0f ps" $panel_insertion_limit $panel_skew_limit]
+}
+
 foreach failure $failures {
   puts "trunk report: miss, $failure"
 }
