@@ -34,8 +34,8 @@ plan and the requirements.
        against 100 ps of skew block-wide and 80 ps per region.
      - Enable registers are ordinary balanced leaves beside their gates. The
        enable path pays the gate's early clock.
-     - Trunk report on the flat top (enable slack at least 451 ps, skew
-       46 ps block-wide) and sign-off's clock checks at both levels
+     - Trunk report on the flat top (enable slack at least 424 ps, skew
+       43 ps block-wide) and sign-off's clock checks at both levels
    * - R3
      - high
      - A fit kept in the calibration's own element units is wrong for a

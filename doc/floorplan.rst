@@ -473,8 +473,8 @@ the arrival at its pin plus the minimum and maximum clock tree path of its
 timing view, looked up at the slew at the pin. The placement estimate reads
 about 75 ps more insertion than the routed design, but the balance holds.
 
-The last run of the run record "Top, first pass to GDS" gave these figures
-on the flat design (the top's and the partitions' routed netlists and
+The run record "Make signoff from a clean checkout" gave these figures on
+the flat design (the top's and the partitions' routed netlists and
 parasitics) at SS:
 
 .. list-table::
@@ -483,23 +483,33 @@ parasitics) at SS:
    * - Figure
      - Measured
      - Limit
-   * - Insertion, pin to any sink
-     - 424.0 to 482.9 ps
+   * - ``core_clk`` insertion, pin to any sink
+     - 418.0 to 460.7 ps
      - 595 ps
-   * - Skew, block-wide
-     - 58.9 ps
+   * - ``core_clk`` skew, block-wide
+     - 42.8 ps
      - 100 ps
-   * - Skew, worst region (``ctrl``)
-     - 22.6 ps
+   * - ``core_clk`` skew, worst region (``ctrl``)
+     - 25.8 ps
      - 80 ps
    * - Worst enable slack (``search``)
-     - 400.6 ps
+     - 424.2 ps
      - 0 ps
    * - Gated share of ``core_clk`` registers, bus stages aside
-     - 96.3% of 13,705
+     - 96.3% of 13,708
      - 85%
+   * - ``pnl_clk0`` to ``pnl_clk3`` insertion, pin to any register
+     - 156.1 to 167.0 ps
+     - 350 ps
+   * - ``pnl_clk0`` to ``pnl_clk3`` skew
+     - 10.9 ps
+     - 80 ps
+   * - ``ring_clk`` insertion and skew
+     - 233.8 to 247.3 ps, 13.5 ps
+     - none
 
-``make trunk-report`` prints the full table, one row per region.
+``make trunk-report`` prints the full table, one row per region and one per
+panel or ring clock, and fails on any miss of a limit above.
 
 Checking the floorplan
 ----------------------

@@ -106,7 +106,9 @@ Runs
    * - ``+test=late``
      - The armed symbol begins on panel 0 before the descriptor is sent. Panel
        0 answers late, the others report within 18,000 cycles, then a clean
-       occasion.
+       occasion. Then every panel answers late for a single-beat symbol that
+       began after a long panel reset, and ten occasions begin their symbols
+       as the arm arrives.
      - R6
    * - ``+test=calfail``
      - Calibration at start 0, comb 2, then a calibration at start 8, comb 1
@@ -201,8 +203,10 @@ What is not covered
   guide does not say which beat counts as the descriptor's acceptance.
 * Scan shift and the four-state reset simulation are separate scripts.
 
-Open misses are listed in ``signoff/pending``. The twelve runs take 23 s
-together on the RTL, of which ``sweep`` takes 16 s.
+Open misses are listed in ``signoff/pending``. In the top's sign-off of the
+run record "Make signoff from a clean checkout" the twelve runs took 31 s
+together on the RTL, of which ``sweep`` took 19.5 s, with other jobs sharing
+the machine.
 
 Checking the checks
 -------------------
@@ -223,6 +227,25 @@ with the previous occasion's symbol and tag and reported ``timeout`` with
 ``000000000fffffff``). After the cut captures, every panel reported
 ``overflow`` in the clean occasion (``0e9e05d403080703`` against
 ``0e9e05d402000703``) and ``PANEL_COUNTS`` showed 7 or 8 dropped elements.
+
+The ``late`` run also checks the partition's symbol tracking and its arm.
+Before the third occasion, the stream of each panel pauses in the middle of an
+idle symbol and ``pnl_rst_nN`` is held low for 600 ns. ``PANEL_SYMBOL`` and
+``PANEL_COUNTS`` must read 0 during the reset, and ``PANEL_SYMBOL`` must still
+read 0 after the release while no beat is offered. The stream then sends one
+single-beat symbol with the armed symbol number and pauses again.
+``PANEL_SYMBOL`` must show that number, and the occasion that arms it must
+answer late on every panel. In the ten occasions that follow, the streams
+start 126 to 135 core cycles after the descriptor is accepted, each panel one
+panel cycle after the one before, and the start element alternates between 20
+and 40. The arm then meets the first beat of the armed symbol, so the case file
+gives each report beat as the model's capture with the model's late answer as
+an alternate, and the testbench accepts either. It fails the run unless every
+panel gives both outcomes in that window, and it adds the error flags of the
+accepted late answers to the expected ``OCCASIONS`` count. The window is set
+for the present arm latency of about 130 core cycles. If the sequencer's arm
+timing changes, the run fails on that check and the window in
+``tests/generate.py`` must be moved.
 
 The mutation check of the sign-off command was run with these twelve runs
 and caught 29 of 30 mutants in the general draw and 18 of 20 in control
@@ -602,9 +625,9 @@ All seven runs pass on the RTL. They took 0.9 s together on one thread.
 The mutation check of the sign-off command was run on a copy of the
 partition's configuration with this bench added. It caught 29 of 30 mutants
 in the general draw and 19 of 20 in control logic. In the same draw the
-top-level testbench alone catches 28 of 30 and 15 of 20, and this bench
-alone 28 of 30 and 19 of 20. Only the top-level testbench counts at a
-release. The mutant that this bench misses and the top-level testbench
+top-level testbench alone catches 29 of 30 and 19 of 20 since the ``late``
+run was extended, and this bench alone 28 of 30 and 19 of 20. Only the
+top-level testbench counts at a release. The mutant that this bench misses and the top-level testbench
 catches leaves the valid bits of the partition's sideband delay line set
 through a reset or a disarm. No run here shows it, because no entry of a cut
 capture came out after any reset with the mutant either, and the interface

@@ -60,7 +60,11 @@ lines.
 Project checks
 --------------
 
-On the rebuilt top: the trunk report passed (insertion 423.7 to 469.6 ps,
+The trunk report and flat timing below were read before the top was
+rebuilt after the channel fix, not on the rebuilt top, although they were
+first given here as its figures. The run record "Make signoff from a clean
+checkout" gives both on the signed-off layout. On the top before the fix:
+the trunk report passed (insertion 423.7 to 469.6 ps,
 46.0 ps block-wide skew, at most 40.6 ps in a region, enable slack at least
 451 ps, 96.3% gated); flat timing passed in both modes at SS and FF; the scan
 flush returned the pattern through all 3 partition chains and all 17 top
