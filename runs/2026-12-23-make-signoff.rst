@@ -4,8 +4,8 @@ Make signoff from a clean checkout
 ``make THREADS=8 signoff`` was run as one command in a fresh clone, with
 ``build`` linked to an empty folder, so that every level was rebuilt from the
 RTL to GDS, the sign-off command ran on each, and the project's own checks
-followed. It was run twice, on commit dbce42f and on commit 3a71902. Both runs
-passed every step.
+followed. It was run three times, on commits dbce42f, 3a71902 and 25170ca.
+Every run passed every step.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +25,19 @@ passed every step.
      - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 30 checks
      - all passed
+   * - 25170ca
+     - 3,962 s
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 30 checks
+     - all passed
 
-Between the two commits the flow's clock gate and cell helpers were moved into
-one shared script and the top-level testbench's ``late`` run was extended. Both
-builds gave the same GDS of each level (sha256 ``46c5b2da...`` for the
+Between the first two commits the flow's clock gate and cell helpers were
+moved into one shared script and the top-level testbench's ``late`` run was
+extended. The third adds the panel and ring clocks to the trunk report. All
+three builds gave the same GDS of each level (sha256 ``46c5b2da...`` for the
 partition and ``eecd9590...`` for the top), and the same DEF, netlists, SPEF
 and timing views, so the layout pictures in this folder still hold. The
-command's ``record`` check found every recorded figure unchanged in both runs.
+command's ``record`` check found every recorded figure unchanged in every run.
 
 Where the time went in the run on 3a71902:
 
@@ -95,8 +101,8 @@ all 17 top chains, and the floorplan check passed 17 of 17 items on the
 partition and 28 of 28 on the top. The two levels' static drop added per rail
 was 1.75% on VDD and 1.46% on VSS against 3%.
 
-The panel and ring clock rows of the trunk report were added after this run
-(commit 587c9a1) and were read on the same build. Every panel clock reaches
+The panel and ring clock rows of the trunk report came in with commit 587c9a1,
+so only the run on 25170ca has them. Every panel clock reaches
 its 6,319 registers 156.1 to 167.0 ps after its pin, with 10.9 ps of skew,
 against 350 ps and 80 ps. ``ring_clk`` reaches 605 registers in 233.8 to
 247.3 ps. The full table is in ``trunk_report.txt``.

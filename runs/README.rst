@@ -146,3 +146,25 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,590
      - 11,204
+   * - `Make signoff from a clean checkout <2026-12-23-make-signoff.rst>`_ (3,962 s)
+     - 25170ca
+     - tdoa_panel
+     - SIGNOFF PASS
+     - +35.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 27,769
+     - 5,165
+   * - `Make signoff from a clean checkout <2026-12-23-make-signoff.rst>`_ (3,962 s)
+     - 25170ca
+     - tdoa_top
+     - SIGNOFF PASS
+     - +44.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 49,590
+     - 11,204
