@@ -267,13 +267,17 @@ module tdoa_tb;
   end
 
   // Report port
-  logic [63:0] expect_data [$];
-  logic [63:0] expect_mask [$];
-  bit expect_last [$];
-  bit expect_has_alternate [$];
-  logic [63:0] alternate_data [$];
-  logic [63:0] alternate_mask [$];
-  bit alternate_last [$];
+  typedef struct packed {
+    logic [63:0] data;
+    logic [63:0] mask;
+    logic last;
+    logic has_alternate;
+    logic [63:0] other_data;
+    logic [63:0] other_mask;
+    logic other_last;
+  } expected_beat_t;
+
+  expected_beat_t expected [$];
   longint report_done_cycle = 0;
   int reports_done = 0;
   bit held_valid = 1'b0;
@@ -300,42 +304,31 @@ module tdoa_tb;
     held_last <= rpt_tlast;
 
     if (started && rpt_tvalid && rpt_tready) begin
-      if (expect_data.size() == 0 && tolerate_reports && !core_rst_n) begin
+      if (expected.size() == 0 && tolerate_reports && !core_rst_n) begin
         note($sformatf("%t: report beat %016h taken as core_rst_n falls", $realtime, rpt_tdata));
-      end else if (expect_data.size() == 0) begin
+      end else if (expected.size() == 0) begin
         fail($sformatf("unexpected report beat %016h last %0d", rpt_tdata, rpt_tlast));
       end else begin
-        logic [63:0] data;
-        logic [63:0] mask;
-        bit last;
-        bit has_alternate;
-        logic [63:0] other_data;
-        logic [63:0] other_mask;
-        bit other_last;
-        data = expect_data.pop_front();
-        mask = expect_mask.pop_front();
-        last = expect_last.pop_front();
-        has_alternate = expect_has_alternate.pop_front();
-        other_data = alternate_data.pop_front();
-        other_mask = alternate_mask.pop_front();
-        other_last = alternate_last.pop_front();
+        expected_beat_t beat;
+        beat = expected.pop_front();
 
         // An arm that meets the first beat of its symbol may capture or answer late
-        if ((rpt_tdata & mask) === (data & mask) && rpt_tlast === last) begin
+        if ((rpt_tdata & beat.mask) === (beat.data & beat.mask) && rpt_tlast === beat.last) begin
           note($sformatf("%t: report %016h last %0d matches", $realtime, rpt_tdata, rpt_tlast));
-          if (has_alternate) race_captures[rpt_tdata[17:16]]++;
-        end else if (has_alternate && (rpt_tdata & other_mask) === (other_data & other_mask) && rpt_tlast === other_last) begin
+          if (beat.has_alternate) race_captures[rpt_tdata[17:16]]++;
+        end else if (beat.has_alternate && (rpt_tdata & beat.other_mask) === (beat.other_data & beat.other_mask)
+                     && rpt_tlast === beat.other_last) begin
           note($sformatf("%t: report %016h last %0d matches the alternate", $realtime, rpt_tdata, rpt_tlast));
-          alternate_errors += int'(other_data[19]) - int'(data[19]);
+          alternate_errors += int'(beat.other_data[19]) - int'(beat.data[19]);
           race_lates[rpt_tdata[17:16]]++;
-        end else if (has_alternate) begin
+        end else if (beat.has_alternate) begin
           fail($sformatf("report beat %016h last %0d, expected %016h last %0d under mask %016h or %016h last %0d under mask %016h",
-                         rpt_tdata, rpt_tlast, data, last, mask, other_data, other_last, other_mask));
+                         rpt_tdata, rpt_tlast, beat.data, beat.last, beat.mask, beat.other_data, beat.other_last, beat.other_mask));
         end else begin
           fail($sformatf("report beat %016h last %0d, expected %016h last %0d under mask %016h",
-                         rpt_tdata, rpt_tlast, data, last, mask));
+                         rpt_tdata, rpt_tlast, beat.data, beat.last, beat.mask));
         end
-        if (last) begin
+        if (beat.last) begin
           report_done_cycle <= core_cycle;
           reports_done <= reports_done + 1;
         end
@@ -825,13 +818,8 @@ module tdoa_tb;
       mask = case_words[base + EXPECT_WORD + 2 * index + 1];
       other_word = case_words[base + ALTERNATE_WORD + 2 * index];
       other_mask = case_words[base + ALTERNATE_WORD + 2 * index + 1];
-      expect_data.push_back(word[63:0]);
-      expect_last.push_back(word[64]);
-      expect_mask.push_back(mask[63:0]);
-      expect_has_alternate.push_back(case_words[base][20]);
-      alternate_data.push_back(other_word[63:0]);
-      alternate_last.push_back(other_word[64]);
-      alternate_mask.push_back(other_mask[63:0]);
+      expected.push_back('{data: word[63:0], mask: mask[63:0], last: word[64], has_alternate: case_words[base][20],
+                           other_data: other_word[63:0], other_mask: other_mask[63:0], other_last: other_word[64]});
     end
   endtask
 
@@ -1021,13 +1009,7 @@ module tdoa_tb;
       measured_done = -1;
       core_cycles(4);
       tolerate_reports = 1'b0;
-      expect_data.delete();
-      expect_mask.delete();
-      expect_last.delete();
-      expect_has_alternate.delete();
-      alternate_data.delete();
-      alternate_mask.delete();
-      alternate_last.delete();
+      expected.delete();
       return;
     end
 
@@ -1047,14 +1029,8 @@ module tdoa_tb;
       end
     end
     if (!finished) begin
-      fail($sformatf("occasion %0d gave %0d of its %0d report beats", index, expected_beats - expect_data.size(), expected_beats));
-      expect_data.delete();
-      expect_mask.delete();
-      expect_last.delete();
-      expect_has_alternate.delete();
-      alternate_data.delete();
-      alternate_mask.delete();
-      alternate_last.delete();
+      fail($sformatf("occasion %0d gave %0d of its %0d report beats", index, expected_beats - expected.size(), expected_beats));
+      expected.delete();
       return;
     end
     measured_first = descriptor_first_cycle;
@@ -1114,10 +1090,10 @@ module tdoa_tb;
         fail($sformatf("descriptor %0d taken with %0d occasions ended", index, reports_done));
       end
     end
-    for (int cycles_waited = 0; cycles_waited < 80000 && expect_data.size() > 0; cycles_waited++) begin
+    for (int cycles_waited = 0; cycles_waited < 80000 && expected.size() > 0; cycles_waited++) begin
       @(posedge core_clk);
     end
-    if (expect_data.size() > 0) fail($sformatf("%0d report beats never came", expect_data.size()));
+    if (expected.size() > 0) fail($sformatf("%0d report beats never came", expected.size()));
   endtask
 
   task automatic test_ring();
@@ -1383,7 +1359,7 @@ module tdoa_tb;
       ring_expect(0, 2, {24'h0, case_words[0][79:72]}, 32'hF1);
     end
 
-    if (expect_data.size() > 0) fail($sformatf("%0d expected report beats never came", expect_data.size()));
+    if (expected.size() > 0) fail($sformatf("%0d expected report beats never came", expected.size()));
 
     // Check that the arm sweep crossed the arm on every panel
     for (int p = 0; p < 4; p++) begin

@@ -199,7 +199,7 @@ class Run:
             reports = []
             self.model.reset()
         else:
-            before = copy.deepcopy(self.model)
+            before = copy.deepcopy(self.model) if occasion.race else None
             reports = self.model.occasion(descriptor, model_beats, armed_at, flags)
 
         # A symbol that begins as the arm arrives answers late or is captured
