@@ -43,12 +43,15 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: cell area with scan flops [format %.1f $cell_area] um2, macro area [format %.1f $block_area] um2"
 
-# Size the core from the utilization target
-set core_area [expr {($cell_area + $block_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
+# Take the outline frozen at RTL freeze
+# The outline was sized once from the utilization target and is now fixed, so that a later netlist can't move it.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization [expr {($cell_area + $block_area) / ($core_width * $core_height)}]
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts "floorplan: [format %.1f [expr {100 * $utilization}]]% of the core, target [format %.0f [expr {100 * $core_utilization}]]%"
 
-# Widen the top where the partition row and bus columns need more room
+# Stop if the partition row and bus columns no longer fit the top
 if {$level eq "tdoa_top"} {
   set panels [lsort -dictionary [names [get_cells -quiet $panel_pattern]]]
   if {[llength $panels] != 4} {
@@ -63,17 +66,9 @@ if {$level eq "tdoa_top"} {
   set row_width [expr {4 * $panel_width + 3 * ($panel_pitch - $panel_width)}]
   set least_width [expr {$row_width + 2 * ($bus_column_width + $memory_halo) - 2 * $core_margin}]
   if {$core_width < $least_width} {
-    puts "floorplan: core width [format %.1f $core_width] um widened to [format %.1f $least_width] um for the partition row"
-    set core_width $least_width
-    set core_height [expr {$core_area / $core_width}]
+    error "floorplan: the partition row needs a core [format %.1f $least_width] um wide, the outline gives [format %.1f $core_width] um"
   }
 }
-
-set core_width [snap $core_width 0.864]
-set core_height [snap $core_height 0.54]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

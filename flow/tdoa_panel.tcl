@@ -1,8 +1,10 @@
 # Partition settings
 
 # Floorplan
+# Outline frozen at RTL freeze, derived in the floorplan guide
+set die_width 96.336
+set die_height 93.420
 set core_utilization 0.58
-set aspect_ratio 0.977
 set core_margin 1.08
 set south_ports {axis_* pnl_clk pnl_rst_n}
 set pin_layers {M4 M5}

@@ -1,8 +1,10 @@
 # Top settings
 
 # Floorplan
+# Outline frozen at RTL freeze, derived in the floorplan guide
+set die_width 451.440
+set die_height 226.800
 set core_utilization 0.52
-set aspect_ratio 0.5
 set core_margin 1.08
 set panel_pattern u_panel*
 set panel_offset 4.0

@@ -49,3 +49,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline fixed at RTL freeze: 58% starting utilization of the partition core
+[[goal]]
+figure = "die_area_um2"
+max = 9000

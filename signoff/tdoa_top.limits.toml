@@ -94,3 +94,8 @@ max = 18000
 [[goal]]
 figure = "bench_max_occasion_cycles"
 max = 18000
+
+# outline fixed at RTL freeze: 52% starting utilization of the top core, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 102400
