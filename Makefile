@@ -144,7 +144,7 @@ SIGNOFF_CHECKS := \
   "python3 scripts/check_floorplan.py tdoa_panel" \
   "python3 scripts/check_floorplan.py tdoa_top" \
   "$(MAKE) --no-print-directory fourstate" \
-  "python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top" \
+  "$(MAKE) --no-print-directory scan-flush" \
   "$(MAKE) --no-print-directory trunk-report" \
   "$(MAKE) --no-print-directory flat-timing" \
   "python3 scripts/ir_total.py --build $(BUILD_ROOT)"
@@ -192,8 +192,35 @@ handoff:
 fourstate:
 	BUILD_ROOT=$(BUILD_ROOT) scripts/fourstate.sh
 
+# The flush reads the latest netlist of each level, and scan_en is timed on the finished levels.
 scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
-	python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top
+	@status=0; \
+	python3 scripts/scan_flush.py --build $(BUILD_ROOT) tdoa_panel tdoa_top || status=1; \
+	for level in $(LEVELS); do \
+	  echo "== $$level: scan_en arrival and transition in shift"; \
+	  log=$(BUILD_ROOT)/$$level/scan_enable.log; \
+	  LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level $(PNR) scripts/scan_enable.tcl > $$log 2>&1 || status=1; \
+	  grep "^scan enable:" $$log; \
+	  grep -q "^scan enable: PASS" $$log || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "scan-flush: PASS" || echo "scan-flush: FAIL"; \
+	exit $$status
+
+# Hold buffers of each level by class
+HOLD_STAGE ?= finish
+
+.PHONY: hold-buffers
+hold-buffers:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level: hold buffers by class ($(HOLD_STAGE))"; \
+	  log=$(BUILD_ROOT)/$$level/hold_buffers_$(HOLD_STAGE).log; \
+	  LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level STAGE=$(HOLD_STAGE) \
+	    $(PNR) scripts/hold_buffers.tcl > $$log 2>&1 || status=1; \
+	  grep "^hold buffers:" $$log; \
+	  grep -q "^hold buffers: done" $$log || { echo "hold-buffers: $$level did not finish, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # Trunk report and flat timing of the finished top
 # Both read what the last build left and fail on a missing file, so build the levels first.

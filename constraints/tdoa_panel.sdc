@@ -15,8 +15,8 @@ source /opt/signoff/sdc.tcl
 
 # Panel stream, south edge
 set panel [at_mean_arrival pnl_clk]
-set panel_inputs [get_ports {axis_tdata[*] axis_tvalid axis_tlast axis_tuser[*] scan_in[0]}]
-set panel_outputs [get_ports {axis_tready scan_out[0]}]
+set panel_inputs [get_ports {axis_tdata[*] axis_tvalid axis_tlast axis_tuser[*] scan_in[0] scan_in[1] scan_in[2]}]
+set panel_outputs [get_ports {axis_tready scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$panel -max 450 $panel_inputs
 set_input_delay {*}$panel -min 0 $panel_inputs
 set_output_delay {*}$panel -max 450 $panel_outputs
@@ -24,8 +24,8 @@ set_output_delay {*}$panel -min 0 $panel_outputs
 
 # Read side, configuration port and region enable, north edge
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {region_en cfg_we cfg_addr[*] cfg_wdata[*] cfg_commit scan_in[1]}]
-set core_outputs [get_ports {cfg_busy rd_valid rd_data[*] rd_index[*] rd_tag[*] rd_last rd_short rd_late rd_overflow pnl_reset scan_out[1]}]
+set core_inputs [get_ports {region_en cfg_we cfg_addr[*] cfg_wdata[*] cfg_commit scan_in[3]}]
+set core_outputs [get_ports {cfg_busy rd_valid rd_data[*] rd_index[*] rd_tag[*] rd_last rd_short rd_late rd_overflow pnl_reset scan_out[3]}]
 set_input_delay {*}$core -max 450 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 450 $core_outputs
@@ -33,8 +33,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # Register ring, north edge
 set ring [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rx_data[*] ring_rx_frame panel_index[*] scan_in[2]}]
-set ring_outputs [get_ports {ring_tx_data[*] ring_tx_frame scan_out[2]}]
+set ring_inputs [get_ports {ring_rx_data[*] ring_rx_frame panel_index[*] scan_in[4]}]
+set ring_outputs [get_ports {ring_tx_data[*] ring_tx_frame scan_out[4]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs

@@ -18,9 +18,9 @@ source /opt/signoff/sdc.tcl
 # Panel streams, south edge, and the scan chains of each partition's panel domain
 foreach n {0 1 2 3} {
   set panel [at_mean_arrival pnl_clk$n]
-  set chain [expr {5 + 3 * $n}]
-  set panel_inputs [get_ports [list pnl${n}_axis_tdata[*] pnl${n}_axis_tvalid pnl${n}_axis_tlast pnl${n}_axis_tuser[*] scan_in[$chain]]]
-  set panel_outputs [get_ports [list pnl${n}_axis_tready scan_out[$chain]]]
+  set chains [list [expr {6 + 5 * $n}] [expr {7 + 5 * $n}] [expr {8 + 5 * $n}]]
+  set panel_inputs [get_ports [list pnl${n}_axis_tdata[*] pnl${n}_axis_tvalid pnl${n}_axis_tlast pnl${n}_axis_tuser[*] {*}[lmap chain $chains {string cat scan_in\[$chain\]}]]]
+  set panel_outputs [get_ports [list pnl${n}_axis_tready {*}[lmap chain $chains {string cat scan_out\[$chain\]}]]]
   set_input_delay {*}$panel -max 450 $panel_inputs
   set_input_delay {*}$panel -min 0 $panel_inputs
   set_output_delay {*}$panel -max 450 $panel_outputs
@@ -35,8 +35,8 @@ set_output_delay {*}$core -max 500 [get_ports {bus_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 
 # Descriptors, reports and core_clk scan chains, north edge
-set north_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast rpt_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[6] scan_in[9] scan_in[12] scan_in[15]}]
-set north_outputs [get_ports {desc_tready rpt_tdata[*] rpt_tvalid rpt_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[6] scan_out[9] scan_out[12] scan_out[15]}]
+set north_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast rpt_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[9] scan_in[14] scan_in[19] scan_in[24]}]
+set north_outputs [get_ports {desc_tready rpt_tdata[*] rpt_tvalid rpt_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[9] scan_out[14] scan_out[19] scan_out[24]}]
 set_input_delay {*}$core -max 380 $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 380 $north_outputs
@@ -44,8 +44,8 @@ set_output_delay {*}$core -min 0 $north_outputs
 
 # Register ring and ring_clk scan chains, north edge
 set ring [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rx_data[*] ring_rx_frame scan_in[4] scan_in[7] scan_in[10] scan_in[13] scan_in[16]}]
-set ring_outputs [get_ports {ring_tx_data[*] ring_tx_frame scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16]}]
+set ring_inputs [get_ports {ring_rx_data[*] ring_rx_frame scan_in[5] scan_in[10] scan_in[15] scan_in[20] scan_in[25]}]
+set ring_outputs [get_ports {ring_tx_data[*] ring_tx_frame scan_out[5] scan_out[10] scan_out[15] scan_out[20] scan_out[25]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each row below is a fault
 that was shown with a failing case, the fix that the design carries, and the
 test or run that covers it. Rows R13 to R17 come from a second reading of the
-plan and the requirements.
+plan and the requirements. Row R18 is a finding of the release candidate's
+reading for test, and rows R19 to R22 come from a review of its change by a
+reviewer who worked from the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,55 @@ plan and the requirements.
      - The search window is signed, from bin -32 to bin +223, neighbours are
        taken modulo 256, and the delay is signed.
      - Model self-test; testbench negative-delay case
+   * - R18
+     - high
+     - One ``pnl_clk`` chain of 6,319 flops in each partition sets the load
+       time of every pattern: 63.2 us at 100 MHz, three times the top's
+       ``core_clk`` chains.
+     - Every clock's flops are split into balanced chains of at most 2,600
+       flops. The partition has five chains (three ``pnl_clk``), the top five
+       ``core_clk`` chains of its own and 26 scan ports each way. After the
+       clock tree the chains are stitched again by region and leaf driver, so
+       that most scan hops stay under one leaf buffer.
+     - Scan flush on the final netlists (length limit, balance, one clock,
+       no end on a synchronizer's first stage), floorplan check at placement
+   * - R19
+     - must fix
+     - With ``scan_en`` held constant in both modes, a report of its arrival
+       can find no timed pin and read as a pass. It must also cover the clock
+       gates' test enables and compare transition with the library's limit.
+     - ``scripts/scan_enable.tcl`` lifts the case analysis, launches
+       ``scan_en`` from a 10 ns virtual clock and times every scan flop's
+       ``SE`` and every clock gate's ``SE`` at SS. It fails when it finds no
+       pin, on arrival plus setup over the period, and on a transition over the
+       pin's Liberty limit. Hold on ``SE`` is not timed, because the tester
+       changes ``scan_en`` at least one shift period away from any edge.
+     - Scan flush target in ``make signoff``, seen to fail with a shortened
+       period and with a weak cell in the enable tree
+   * - R20
+     - must fix
+     - A flush that only watches the pattern come out misses a chain of the
+       wrong length, and one run on an earlier netlist misses the hops that
+       hold repair changed after the restitch.
+     - The flush reads the final netlists and expects the pattern after
+       exactly as many edges as the traced chain has flops. The clocks are
+       not pulsed one at a time, so a chain wired to another clock's port of
+       the same length would pass. That weakness is listed in the
+       verification plan.
+     - Scan flush
+   * - R21
+     - must fix
+     - After the restitch a chain can end far from its ``scan_out`` port, and
+       the functional mode times that path against the port's budget.
+     - The ports keep their budgets in both modes. Flat timing and sign-off
+       time the new chain ends in ``func`` and ``shift``, and they pass
+       without an exception.
+     - Sign-off timing and flat timing of both modes
+   * - R22
+     - must fix
+     - The chain rules were checked only on the chains stitched after
+       placement, not on the chains that are signed off.
+     - The scan flush checks the length limit, the balance, one clock per
+       chain and the synchronizer rule on the final netlists, and the
+       floorplan check keeps checking them after placement.
+     - Scan flush, seen to fail on the earlier single-chain partition

@@ -160,12 +160,17 @@ Ports
      - none
      - north
      - Scan shift enable. Hold it at 0 in functional operation.
-   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_in[25:0]``, ``scan_out[25:0]``
      - in, out
      - chain's clock
      - north
      - Scan chains, listed below. ``scan_out`` is low until the chains are
        stitched.
+
+Each clock's flops are split into chains of at most 2,600 flops, and the
+chains of one clock within one level differ by at most one flop. Shift every
+chain at 10 ns with ``scan_en`` at 1. The longest chain sets the load time of
+a pattern.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -173,19 +178,20 @@ Ports
    * - Chains
      - Clock
      - Flops
-   * - 0 to 3
+   * - 0 to 4
      - ``core_clk``
-     - the top's own ``core_clk`` flops, bus stages included
-   * - 4
+     - the top's own ``core_clk`` flops, bus stages included, about 2,160
+       in each
+   * - 5
      - ``ring_clk``
      - the top's ring node
-   * - 5 + 3n
+   * - 6 + 5n to 8 + 5n
      - ``pnl_clkN``
-     - partition n's panel domain
-   * - 6 + 3n
+     - partition n's panel domain, about 2,106 in each
+   * - 9 + 5n
      - ``core_clk``
      - partition n's read side and holding registers
-   * - 7 + 3n
+   * - 10 + 5n
      - ``ring_clk``
      - partition n's ring node
 

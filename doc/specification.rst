@@ -324,10 +324,10 @@ Partition boundary
      - in, in, out, out
      - ``ring_clk``
      - Ring through the partition's node
-   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, in, out
      - chain's clock
-     - Chains 0 ``pnl_clk``, 1 ``core_clk``, 2 ``ring_clk``
+     - Chains 0 to 2 ``pnl_clk``, 3 ``core_clk``, 4 ``ring_clk``
 
 Control word (address 12): bit 0 ``arm``, bits 2:1 ``tag``, bits 15:8
 ``symbol``, bits 25:16 ``start``, bits 27:26 ``comb - 1``. A commit with

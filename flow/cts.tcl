@@ -54,6 +54,11 @@ if {$level eq "tdoa_top"} {
   detailed_placement
 }
 
+# Stitch the chains again by region and clock leaf
+# Hold repair below then sees the final scan hops.
+source flow/scan_stitch.tcl
+stitch_by_leaf
+
 # Retime the ports against the built tree
 time_built_tree
 

@@ -88,6 +88,7 @@ if {$level eq "tdoa_top"} {
 # Place globally, stitch the chains by location, then place again
 global_placement -timing_driven -density $placement_density
 source flow/scan_stitch.tcl
+stitch_by_location
 global_placement -incremental -timing_driven -density $placement_density
 
 # Repair and legalize at the slow corner

@@ -22,7 +22,7 @@ set placement_density 0.66
 set top_routing_layer M6
 
 # Scan chains, in port order, by clock
-set scan_chains {pnl_clk core_clk ring_clk}
+set scan_chains {pnl_clk pnl_clk pnl_clk core_clk ring_clk}
 
 # Clock tree
 # LVT buffers keep the insertion low, because the partition's core_clk insertion adds to the top's.

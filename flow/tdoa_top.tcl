@@ -42,7 +42,7 @@ set placement_density 0.45
 set top_routing_layer M7
 
 # Scan chains, in port order, by clock
-set scan_chains {core_clk core_clk core_clk core_clk ring_clk}
+set scan_chains {core_clk core_clk core_clk core_clk core_clk ring_clk}
 
 # Clock trunk and leaf trees
 set trunk_buffer BUFx12f_ASAP7_75t_L

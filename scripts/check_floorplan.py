@@ -23,6 +23,9 @@ TOP_LAYERS = {"tdoa_panel": "M6", "tdoa_top": "M7"}
 CHANNEL_LIMIT = 12.0
 BUS_EDGE_LIMIT = 10.0
 SLVT_LIMIT = 0.35
+CHAIN_LIMIT = 2600
+CHAIN_SPREAD_LIMIT = 4
+FROZEN_OUTLINES = {"tdoa_panel": (96.336, 93.420), "tdoa_top": (451.440, 226.800)}
 
 
 class Result:
@@ -216,6 +219,16 @@ def main():
     unplaced = [name for name, component in components.items() if component["status"] == "UNPLACED"]
     result.check("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", such as {unplaced[0]}" if unplaced else ""))
 
+    # Outline frozen at RTL freeze, in the settings and in the layout
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    frozen = FROZEN_OUTLINES[level]
+    set_outline = (float(settings.get("die_width", 0)), float(settings.get("die_height", 0)))
+    same = (die[0] == 0 and die[1] == 0 and abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005 and
+            all(abs(value - goal) < 0.0005 for value, goal in zip(set_outline, frozen)))
+    result.check("outline", same, f"die {width:.3f} x {height:.3f} um ({width * height:.2f} um2), settings {set_outline[0]:.3f} x "
+                 f"{set_outline[1]:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
     # Utilization as the plan counts it
     cell_area = 0.0
     macro_area = 0.0
@@ -327,7 +340,7 @@ def check_top(result, design, masters, settings, outlines, die):
     components = design["components"]
     width = die[2] - die[0]
     height = die[3] - die[1]
-    result.check("outline", 1.9 <= width / height <= 2.1, f"{width:.1f} x {height:.1f} um, {width / height:.2f}:1")
+    result.check("aspect", 1.9 <= width / height <= 2.1, f"{width:.1f} x {height:.1f} um, {width / height:.2f}:1")
 
     panels = sorted((box for name, box in outlines.items() if components[name]["master"] == "tdoa_panel"), key=lambda box: box[0])
     result.check("partition count", len(panels) == 4, f"{len(panels)} partitions")
@@ -445,6 +458,7 @@ def check_scan(result, design, masters, settings):
     result.check("scan flops", not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
 
     chained = set()
+    lengths_of = {}
     for chain, clock in enumerate(expected):
         port_in = f"scan_in[{chain}]"
         port_out = f"scan_out[{chain}]"
@@ -467,6 +481,7 @@ def check_scan(result, design, masters, settings):
             net = pin_of.get((flop, "QN"))
         ends = ("PIN", port_out) in reached
         chained |= set(flops)
+        lengths_of[chain] = len(flops)
         last = flops[-1] if flops else ""
         detail = f"{len(flops)} flops on {sorted(clocks)}, plan {clock}"
         passed = bool(flops) and ends and clocks == {clock} and not re.search(r"\.stage1\b", last)
@@ -475,6 +490,12 @@ def check_scan(result, design, masters, settings):
         if re.search(r"\.stage1\b", last):
             detail += ", ends on a synchronizer first stage"
         result.check(f"scan chain {chain}", passed, detail)
+    for clock in sorted(set(expected)):
+        lengths = [length for chain, length in lengths_of.items() if expected[chain] == clock]
+        if lengths:
+            result.check(f"scan balance {clock}", max(lengths) <= CHAIN_LIMIT and max(lengths) - min(lengths) <= CHAIN_SPREAD_LIMIT,
+                         f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, at most {CHAIN_LIMIT}, "
+                         f"within {CHAIN_SPREAD_LIMIT} of each other")
     loose = scan_flops - chained
     result.check("scan coverage", not loose, f"{len(chained)} of {len(scan_flops)} scan flops in a chain")
 

@@ -20,6 +20,8 @@ CLOCK_PORTS = {
 PARTITION = "tdoa_panel"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SHIFT_PERIOD_NS = 10.0
+CHAIN_LIMIT = 2600
+CHAIN_SPREAD_LIMIT = 4
 NETLIST_STAGES = ["final", "route", "cts", "place"]
 
 # Marker 1101 in the first bits, then 0011 repeated
@@ -118,6 +120,8 @@ class Chain:
         self.clocks = set()
         self.clock = None
         self.error = None
+        self.partition = False
+        self.last = None
 
 
 def next_stops(netlist, net):
@@ -208,6 +212,7 @@ def trace(netlist, index, partition_chains):
             master, connections = netlist.cells[item]
             chain.flops += 1
             chain.inversions += 1
+            chain.last = item
             chain.clocks.add(clock_root(netlist, connections["CLK"][0], clock_cache))
             net = connections["QN"][0]
         else:
@@ -218,6 +223,7 @@ def trace(netlist, index, partition_chains):
                 return chain
             chain.flops += inner.flops
             chain.inversions += inner.inversions
+            chain.partition = True
             _, connections = netlist.cells[cell]
             for pin in inner.clocks:
                 if pin not in connections:
@@ -365,6 +371,10 @@ def flush(level, netlist_path, partition_path, build):
             broken += 1
             chain.error = "clocks " + ", ".join(sorted(chain.clocks))
             log(f"{level}: chain {index} has {chain.flops} flops on more than one clock: {chain.error}")
+        elif chain.last and re.search(r"\.stage1\b", chain.last):
+            broken += 1
+            chain.error = f"ends on the synchronizer first stage {chain.last}"
+            log(f"{level}: chain {index} {chain.error}")
         else:
             chain.clock = next(iter(chain.clocks))
             log(f"{level}: chain {index} traced: {chain.flops} flops on {chain.clock}, "
@@ -375,6 +385,21 @@ def flush(level, netlist_path, partition_path, build):
         chain.error = f"clocked from {chain.clock}"
         log(f"{level}: chain {chain.index} is clocked from {chain.clock}, not a clock port")
     whole = [chain for chain in chains if not chain.error]
+
+    # Hold the level's own chains to the length limit, balanced within each clock
+    own = defaultdict(list)
+    for chain in whole:
+        if not chain.partition:
+            own[chain.clock].append(chain.flops)
+    unbalanced = 0
+    for clock, lengths in sorted(own.items()):
+        passed = max(lengths) <= CHAIN_LIMIT and max(lengths) - min(lengths) <= CHAIN_SPREAD_LIMIT
+        unbalanced += 0 if passed else 1
+        log(f"{level}: {clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+            f"{'pass' if passed else 'FAIL'} (at most {CHAIN_LIMIT}, within {CHAIN_SPREAD_LIMIT} of each other)")
+    longest = max((chain.flops for chain in whole), default=0)
+    log(f"{level}: longest chain {longest} flops, {longest * SHIFT_PERIOD_NS / 1000:.1f} us a load at "
+        f"{1000 / SHIFT_PERIOD_NS:g} MHz")
     if broken:
         log(f"{level}: {broken} chains broken, simulating the other {len(whole)}")
     if not whole:
@@ -402,9 +427,9 @@ def flush(level, netlist_path, partition_path, build):
                 if found:
                     returned.add(int(found.group(1)))
         status = process.wait()
-    passed = status == 0 and returned == set(range(len(chains)))
+    passed = status == 0 and returned == set(range(len(chains))) and unbalanced == 0
     log(f"{level}: {'PASS' if passed else 'FAIL'} ({len(returned)} of {len(chains)} chains returned "
-        f"the pattern, simulator exit {status}, log {build / 'run.log'})")
+        f"the pattern, {unbalanced} clocks unbalanced, simulator exit {status}, log {build / 'run.log'})")
     return passed
 
 

@@ -19,7 +19,7 @@ sdc = ["constraints/tdoa_panel.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered by clock leaf after the tree"
 
 # memories of the rest of the design, for the top's bench
 [[macro]]
@@ -36,7 +36,7 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 
 # drivers, loads and the ports that the specification leaves to the implementation
 [[timing.port]]
-name = ["axis_*", "scan_*[0]"]
+name = ["axis_*", "scan_*[0]", "scan_*[1]", "scan_*[2]"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
@@ -45,7 +45,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["region_en", "cfg_*", "rd_*", "pnl_reset", "scan_*[1]"]
+name = ["region_en", "cfg_*", "rd_*", "pnl_reset", "scan_*[3]"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
@@ -54,7 +54,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["ring_rx_*", "ring_tx_*", "panel_index*", "scan_*[2]"]
+name = ["ring_rx_*", "ring_tx_*", "panel_index*", "scan_*[4]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]

@@ -38,7 +38,7 @@ lib = { slow = "build/tdoa_panel/tdoa_panel_SS.lib", typical = "build/tdoa_panel
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered by clock leaf after the tree"
 
 # drivers, loads and the ports that the specification leaves to the implementation
 [[timing.port]]

@@ -61,7 +61,7 @@ module tdoa_panel_tb;
   logic ring_rx_frame = 1'b0;
   logic [7:0] ring_tx_data;
   logic ring_tx_frame;
-  logic [2:0] scan_out;
+  logic [4:0] scan_out;
 
   tdoa_panel dut (
     .axis_tdata  (axis_tdata),
@@ -96,7 +96,7 @@ module tdoa_panel_tb;
     .ring_tx_data  (ring_tx_data),
     .ring_tx_frame (ring_tx_frame),
     .scan_en     (1'b0),
-    .scan_in     (3'b0),
+    .scan_in     (5'b0),
     .scan_out    (scan_out)
   );
 

@@ -77,7 +77,7 @@ module tdoa_tb;
   logic [7:0] ring_tx_data;
   logic ring_tx_frame;
 
-  logic [16:0] scan_out;
+  logic [25:0] scan_out;
 
   tdoa_top dut (
     .core_clk         (core_clk),
@@ -127,7 +127,7 @@ module tdoa_tb;
     .ring_tx_data     (ring_tx_data),
     .ring_tx_frame    (ring_tx_frame),
     .scan_en          (1'b0),
-    .scan_in          (17'b0),
+    .scan_in          (26'b0),
     .scan_out         (scan_out)
   );
 

@@ -42,8 +42,8 @@ module tdoa_panel #(
   output logic         ring_tx_frame,
 
   input  logic         scan_en,
-  input  logic [2:0]   scan_in,
-  output logic [2:0]   scan_out
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out
 );
 
   localparam int ANGLE_WIDTH = ROTATOR_STAGES + 3;

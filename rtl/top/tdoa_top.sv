@@ -56,9 +56,9 @@ module tdoa_top (
   input  logic         scan_en,
   // The top's own chains are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [16:0]  scan_in,
+  input  logic [25:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [16:0]  scan_out
+  output logic [25:0]  scan_out
 );
 
   logic                 core_reset;
@@ -93,7 +93,7 @@ module tdoa_top (
   logic [4:0][7:0]      ring_data;
   logic [4:0]           ring_frame;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][2:0]      panel_scan_out;
+  logic [3:0][4:0]      panel_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0]           capture_arm;
@@ -189,13 +189,13 @@ module tdoa_top (
 
   // Scan outputs
   // The top's own chains are stitched after placement and the partitions'
-  // inside each partition, so the RTL ties the first five low and passes
+  // inside each partition, so the RTL ties the first six low and passes
   // the partitions' outputs through.
-  assign scan_out[4:0] = '0;
-  assign scan_out[7:5] = panel_scan_out[0];
-  assign scan_out[10:8] = panel_scan_out[1];
-  assign scan_out[13:11] = panel_scan_out[2];
-  assign scan_out[16:14] = panel_scan_out[3];
+  assign scan_out[5:0] = '0;
+  assign scan_out[10:6] = panel_scan_out[0];
+  assign scan_out[15:11] = panel_scan_out[1];
+  assign scan_out[20:16] = panel_scan_out[2];
+  assign scan_out[25:21] = panel_scan_out[3];
 
   // Reset synchronizers
   tdoa_reset_sync u_core_reset_sync (
@@ -294,7 +294,7 @@ module tdoa_top (
     .ring_tx_data  (ring_data[1]),
     .ring_tx_frame (ring_frame[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:5]),
+    .scan_in       (scan_in[10:6]),
     .scan_out      (panel_scan_out[0])
   );
   tdoa_panel u_panel1 (
@@ -330,7 +330,7 @@ module tdoa_top (
     .ring_tx_data  (ring_data[2]),
     .ring_tx_frame (ring_frame[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[10:8]),
+    .scan_in       (scan_in[15:11]),
     .scan_out      (panel_scan_out[1])
   );
   tdoa_panel u_panel2 (
@@ -366,7 +366,7 @@ module tdoa_top (
     .ring_tx_data  (ring_data[3]),
     .ring_tx_frame (ring_frame[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[13:11]),
+    .scan_in       (scan_in[20:16]),
     .scan_out      (panel_scan_out[2])
   );
   tdoa_panel u_panel3 (
@@ -402,7 +402,7 @@ module tdoa_top (
     .ring_tx_data  (ring_data[4]),
     .ring_tx_frame (ring_frame[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[16:14]),
+    .scan_in       (scan_in[25:21]),
     .scan_out      (panel_scan_out[3])
   );
 

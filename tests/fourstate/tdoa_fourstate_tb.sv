@@ -23,7 +23,7 @@ module tdoa_fourstate_tb;
   localparam int DOMAINS = 6;
   localparam int CORE = 0;
   localparam int RING = 5;
-  localparam int OUTPUTS = 25;
+  localparam int OUTPUTS = 34;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -59,8 +59,8 @@ module tdoa_fourstate_tb;
   logic ring_tx_frame;
 
   logic scan_en = 1'b0;
-  logic [16:0] scan_in = '0;
-  logic [16:0] scan_out;
+  logic [25:0] scan_in = '0;
+  logic [25:0] scan_out;
 
   tdoa_top dut (
     .core_clk         (core_clk),
@@ -180,15 +180,15 @@ module tdoa_fourstate_tb;
     end
     output_name[7] = "ring_tx_frame";
     output_domain[7] = RING;
-    for (int chain = 0; chain < 17; chain++) begin
+    for (int chain = 0; chain < 26; chain++) begin
       output_name[8 + chain] = $sformatf("scan_out[%0d]", chain);
-      if (chain < 4) begin
+      if (chain < 5) begin
         output_domain[8 + chain] = CORE;
-      end else if (chain == 4) begin
+      end else if (chain == 5) begin
         output_domain[8 + chain] = RING;
-      end else if ((chain - 5) % 3 == 0) begin
-        output_domain[8 + chain] = 1 + (chain - 5) / 3;
-      end else if ((chain - 5) % 3 == 1) begin
+      end else if ((chain - 6) % 5 < 3) begin
+        output_domain[8 + chain] = 1 + (chain - 6) / 5;
+      end else if ((chain - 6) % 5 == 3) begin
         output_domain[8 + chain] = CORE;
       end else begin
         output_domain[8 + chain] = RING;
