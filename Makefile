@@ -146,6 +146,7 @@ SIGNOFF_CHECKS := \
   "$(MAKE) --no-print-directory fourstate" \
   "$(MAKE) --no-print-directory scan-flush" \
   "$(MAKE) --no-print-directory trunk-report" \
+  "$(MAKE) --no-print-directory pin-order-check" \
   "$(MAKE) --no-print-directory flat-timing" \
   "python3 scripts/ir_total.py --build $(BUILD_ROOT)"
 
@@ -165,26 +166,78 @@ signoff:
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
 
-# Views for chip integration, collected from each level's last stage under
-# the level's name. Build them with LEVEL-finish first. A missing view fails
-# the target by name.
+# Views for chip integration, taken from each level's last stage under the
+# level's name. The constraints are written from the final database for
+# every mode and corner, because each port budget counts from a clock
+# arrival that differs by corner, and every view is then loaded in a fresh
+# timing session. Build both levels first; the target writes the top's
+# trunk plan itself. The pin
+# order is the committed one, checked against the layout. A missing view
+# fails the target by name, and the manifest is written only when every view
+# is there and loads.
+HANDOFF_ROOT ?= $(BUILD_ROOT)/handoff
+HANDOFF_MODES := func shift
+
 .PHONY: handoff
 handoff:
 	@status=0; \
+	$(MAKE) --no-print-directory trunk-plan || status=1; \
 	for level in $(LEVELS); do \
-	  mkdir -p $(BUILD_ROOT)/handoff/$$level; \
-	  for pair in final.gds:$$level.gds final.v:$$level.v final_pg.v:$${level}_pg.v final.spef:$$level.spef \
-	      $$level.lef:$$level.lef $(foreach corner,$(CORNERS),$${level}_$(corner).lib:$${level}_$(corner).lib); do \
-	    source=$(BUILD_ROOT)/$$level/$${pair%%:*}; \
-	    if [ -f $$source ]; then \
-	      cp $$source $(BUILD_ROOT)/handoff/$$level/$${pair##*:}; \
+	  echo "== $$level: hand-off views"; \
+	  build=$(BUILD_ROOT)/$$level; \
+	  out=$(HANDOFF_ROOT)/$$level; \
+	  rm -rf $$out && mkdir -p $$out; \
+	  views="final.odb:$$level.odb final.def:$$level.def final.gds:$$level.gds $$level.lef:$$level.lef \
+	    $(foreach corner,$(CORNERS),$${level}_$(corner).lib:$${level}_$(corner).lib) \
+	    final.v:$$level.v final_pg.v:$${level}_pg.v final.spef:$$level.spef"; \
+	  if [ $$level = tdoa_top ]; then views="$$views trunk_plan.txt:tdoa_top_trunk_plan.txt"; fi; \
+	  for pair in $$views; do \
+	    if [ -f $$build/$${pair%%:*} ]; then \
+	      cp $$build/$${pair%%:*} $$out/$${pair##*:}; \
 	    else \
-	      echo "handoff: $$level is missing $$source"; status=1; \
+	      echo "handoff: $$level is missing $$build/$${pair%%:*}"; status=1; \
 	    fi; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.sdc $(BUILD_ROOT)/handoff/$$level/; \
+	  if python3 scripts/pin_order.py --build $(BUILD_ROOT) --check $$level; then \
+	    cp doc/$${level}_pins.csv $$out/; \
+	  else \
+	    echo "handoff: $$level is missing a pin order that matches the layout in doc/$${level}_pins.csv"; status=1; \
+	  fi; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(CORNERS); do \
+	      log=$$build/handoff_sdc_$${mode}_$$corner.log; \
+	      LEVEL=$$level BUILD=$$build MODE=$$mode CORNER=$$corner OUTPUT=$$out/$$level.$$mode.$$corner.sdc \
+	        $(PNR) scripts/handoff_sdc.tcl > $$log 2>&1 && grep "^handoff sdc: .* wrote" $$log || \
+	        { tail -5 $$log; echo "handoff: $$level is missing $$level.$$mode.$$corner.sdc"; status=1; }; \
+	    done; \
+	  done; \
+	  if python3 scripts/scan_chains.py --build $(BUILD_ROOT) --sdc $$out/$$level.shift.SS.sdc $$level; then \
+	    cp $$build/scan_chains.txt $$out/$${level}_scan_chains.txt; \
+	  else \
+	    echo "handoff: $$level is missing $${level}_scan_chains.txt"; status=1; \
+	  fi; \
 	done; \
-	[ $$status = 0 ] && echo "handoff: views of every level in $(BUILD_ROOT)/handoff" || echo "handoff: FAIL"; \
+	for level in $(LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(CORNERS); do \
+	      log=$(BUILD_ROOT)/$$level/handoff_load_$${mode}_$$corner.log; \
+	      LEVEL=$$level HANDOFF=$(HANDOFF_ROOT) MODE=$$mode CORNER=$$corner \
+	        $(PNR) scripts/handoff_load.tcl > $$log 2>&1 || status=1; \
+	      grep "^handoff load: " $$log || { tail -5 $$log; echo "handoff: no load summary in $$log"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	rm -f $(HANDOFF_ROOT)/MANIFEST; \
+	commit=$$(git rev-parse HEAD) || { echo "handoff: no commit to name in the manifest"; status=1; }; \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	if [ $$status = 0 ]; then \
+	  ( cd $(HANDOFF_ROOT) && \
+	    { echo "# Written by the handoff target of the Makefile"; \
+	      echo "# commit $$commit"; \
+	      find $(LEVELS) -type f | sort | xargs sha256sum; } > MANIFEST ) || status=1; \
+	fi; \
+	[ $$status = 0 ] && echo "handoff: views of every level in $(HANDOFF_ROOT), MANIFEST of commit $$commit" || \
+	  echo "handoff: FAIL, no MANIFEST written"; \
 	exit $$status
 
 # Four-state reset simulation and scan flush
@@ -204,6 +257,69 @@ scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
 	  grep -q "^scan enable: PASS" $$log || status=1; \
 	done; \
 	[ $$status = 0 ] && echo "scan-flush: PASS" || echo "scan-flush: FAIL"; \
+	exit $$status
+
+# Pin order and trunk plan
+# Both read what the last build left, so build the levels first. The trunk plan reads one corner
+# per session, and the FF session writes the table from both. TRUNK_PLAN=runs/trunk_plan.txt
+# writes the committed copy.
+TRUNK_PLAN ?= $(BUILD_ROOT)/tdoa_top/trunk_plan.txt
+
+.PHONY: pin-order pin-order-check trunk-plan
+pin-order:
+	python3 scripts/pin_order.py --build $(BUILD_ROOT) $(LEVELS)
+
+pin-order-check:
+	python3 scripts/pin_order.py --build $(BUILD_ROOT) --check $(LEVELS)
+
+trunk-plan:
+	@rm -f $(BUILD_ROOT)/tdoa_top/trunk_plan_SS.dict $(BUILD_ROOT)/tdoa_top/trunk_plan_FF.dict
+	@for corner in SS FF; do \
+	  echo "== tdoa_top: trunk plan at $$corner"; \
+	  log=$(BUILD_ROOT)/tdoa_top/trunk_plan_$$corner.log; \
+	  TOP_BUILD=$(BUILD_ROOT)/tdoa_top PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel CORNER=$$corner TRUNK_PLAN=$(TRUNK_PLAN) \
+	    $(PNR) scripts/trunk_plan.tcl > $$log 2>&1; status=$$?; \
+	  grep "^trunk plan:" $$log; \
+	  [ $$status = 0 ] || exit 1; \
+	done; \
+	grep -q "^trunk plan: PASS" $(BUILD_ROOT)/tdoa_top/trunk_plan_FF.log
+
+# Worst paths by clock and mode
+# Each level is read with its own SPEF, the top with the partition's timing view, and the flat top
+# with the partitions' netlists and parasitics. SS gives the setup paths and FF the hold paths.
+# A part fails like a stage does when a constraint matches nothing.
+WORST_PATHS_READINGS := tdoa_panel tdoa_top flat
+WORST_PATHS_MODES := func shift
+WORST_PATHS_CORNERS := SS FF
+
+.PHONY: worst-paths
+worst-paths:
+	@status=0; report=$(BUILD_ROOT)/worst_paths.txt; mkdir -p $(BUILD_ROOT)/worst_paths; \
+	echo "Written by scripts/worst_paths.tcl through make worst-paths, one part per reading, mode and corner" > $$report; \
+	for reading in $(WORST_PATHS_READINGS); do \
+	  if [ $$reading = flat ]; then \
+	    source="TOP_BUILD=$(BUILD_ROOT)/tdoa_top PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel"; \
+	  else \
+	    source="LEVEL=$$reading BUILD=$(BUILD_ROOT)/$$reading"; \
+	  fi; \
+	  for mode in $(WORST_PATHS_MODES); do \
+	    for corner in $(WORST_PATHS_CORNERS); do \
+	      echo "== worst paths: $$reading reading, $$mode mode at $$corner"; \
+	      part=$(BUILD_ROOT)/worst_paths/$${reading}_$${mode}_$$corner; \
+	      rm -f $$part.txt; \
+	      if env $$source MODE=$$mode CORNER=$$corner WORST_PATHS_REPORT=$$part.txt \
+	          $(PNR) scripts/worst_paths.tcl > $$part.log 2>&1 && [ -f $$part.txt ] && \
+	          ! grep -E "WARNING STA-[0-9]+\].* not found" $$part.log; then \
+	        { echo; cat $$part.txt; } >> $$report; \
+	      else \
+	        grep "^worst paths: FAIL" $$part.log || tail -5 $$part.log; \
+	        { echo; echo "worst paths: FAIL, $$reading reading, $$mode mode at $$corner, see $$part.log"; } >> $$report; \
+	        status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && echo "worst-paths: wrote $$report" || echo "worst-paths: FAIL"; \
 	exit $$status
 
 # Hold buffers of each level by class
