@@ -148,7 +148,8 @@ SIGNOFF_CHECKS := \
   "$(MAKE) --no-print-directory trunk-report" \
   "$(MAKE) --no-print-directory pin-order-check" \
   "$(MAKE) --no-print-directory flat-timing" \
-  "python3 scripts/ir_total.py --build $(BUILD_ROOT)"
+  "python3 scripts/ir_total.py --build $(BUILD_ROOT)" \
+  "$(MAKE) --no-print-directory tdoa_top-final-equivalence"
 
 signoff:
 	@status=0; \
@@ -321,6 +322,15 @@ worst-paths:
 	done; \
 	[ $$status = 0 ] && echo "worst-paths: wrote $$report" || echo "worst-paths: FAIL"; \
 	exit $$status
+
+# Equivalence of the top's final netlist with the RTL, with the partitions
+# and memories compared at their pins. Like the trunk report it reads what
+# the last build left, so build the top first. It fails unless every
+# compare point is proved.
+.PHONY: tdoa_top-final-equivalence
+tdoa_top-final-equivalence:
+	@echo "== tdoa_top: equivalence of the final netlist with the RTL"
+	$(call equivalence,tdoa_top,$(BUILD_ROOT)/tdoa_top/final.v,$(BUILD_ROOT)/tdoa_top/final_equivalence,$(CLOCKS_tdoa_top),$(RTL_tdoa_top),$(BUILD_ROOT)/tdoa_top/stages)
 
 # Hold buffers of each level by class
 HOLD_STAGE ?= finish
