@@ -5,25 +5,25 @@ tdoa_panel,core_area_um2,8594.5
 tdoa_panel,die_area_um2,8999.71
 tdoa_panel,excepted_endpoints,2448
 tdoa_panel,exceptions,12
-tdoa_panel,hold_slack_ns,0.009543
+tdoa_panel,hold_slack_ns,0.009833
 tdoa_panel,max_delays_ns,11.9584
 tdoa_panel,period_ns,0.941176
-tdoa_panel,power_mw,13.46
-tdoa_panel,setup_slack_ns,0.03501
+tdoa_panel,power_mw,13.8189
+tdoa_panel,setup_slack_ns,0.123233
 tdoa_panel,synth_cells,27769
 tdoa_panel,timed_endpoints,29898
-tdoa_panel,wire_length_um,91758.1
+tdoa_panel,wire_length_um,98193.1
 tdoa_top,bench_occasion_cycles,8214
 tdoa_top,cell_area_um2,11204
 tdoa_top,core_area_um2,100926
 tdoa_top,die_area_um2,102387
 tdoa_top,excepted_endpoints,488
 tdoa_top,exceptions,8
-tdoa_top,hold_slack_ns,0.008883
+tdoa_top,hold_slack_ns,0.007818
 tdoa_top,max_delays_ns,10.9412
 tdoa_top,period_ns,0.941176
 tdoa_top,power_mw,122.961
-tdoa_top,setup_slack_ns,0.044272
+tdoa_top,setup_slack_ns,0.021524
 tdoa_top,synth_cells,49590
 tdoa_top,timed_endpoints,49346
 tdoa_top,wire_length_um,836512
