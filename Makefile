@@ -103,12 +103,18 @@ $(1)-abstract: $(BUILD_ROOT)/$(1)/abstract.done
 # The last stage also writes the views
 $(1)-finish: $(BUILD_ROOT)/$(1)/abstract.done
 
-# Layout picture for runs/, drawn by OpenROAD's viewer
+# Layout pictures for runs/, drawn by KLayout from a drawing list of the finished database
 .PHONY: $(1)-image
 $(1)-image: | $(BUILD_ROOT)/$(1)/finish.odb
-	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) IMAGE=runs/$(1)_layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD_ROOT)/$(1)/image.log 2>&1 || \
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) DRAWING=$(BUILD_ROOT)/$(1)/layout_image.tsv \
+	  $(PNR) scripts/layout_image.tcl > $(BUILD_ROOT)/$(1)/image.log 2>&1 || \
 	  { tail -20 $(BUILD_ROOT)/$(1)/image.log; exit 1; }
+	for picture in $(1)_layout.png:2000 $(if $(filter tdoa_top,$(1)),$(1)_layout_small.png:900); do \
+	  DRAWING=$(BUILD_ROOT)/$(1)/layout_image.tsv IMAGE=runs/$$$${picture%:*} WIDTH=$$$${picture#*:} \
+	    QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py >> $(BUILD_ROOT)/$(1)/image.log 2>&1 || \
+	    { tail -20 $(BUILD_ROOT)/$(1)/image.log; exit 1; }; \
+	done
+	grep "^layout image: wrote" $(BUILD_ROOT)/$(1)/image.log
 endef
 
 # Place and route stage: LEVEL, STAGE
