@@ -7,79 +7,108 @@ band of memories sits directly above them, with each capture memory over its
 own partition and the IFFT cluster and profile memory in the middle. The
 sequencer and the north port registers fill the strip above the band, and the
 two sample bus stages stand as narrow columns against the west and east edges.
-Every size below is derived from the synthesized netlist by the floorplan
-script, so you get the same outline from the same netlist.
+The outline of each level is fixed in its flow settings (``die_width`` and
+``die_height``) at the size that the floorplan derived from utilization at
+RTL freeze, so a later netlist moves no partition pin, memory or trunk point.
+Every other position below is found by query from the netlist and the
+outline.
 
-The figures on this page come from the first placement of both levels. The
-partition was synthesized from its full RTL. The top was synthesized before
-its fit unit was complete, so its own cell area, and the outline that follows
-from it, will move when the fit unit lands. The memory timing views are
-typical only, and every timing figure that includes a memory path is an
-estimate.
+Figures on this page come from the validation run of commit 376f356 unless a
+paragraph names another run. The memories have typical-only timing views, so
+every timing figure that includes a memory, such as a clock latency that
+reaches a memory clock pin, is an estimate.
 
 Partition outline
 -----------------
 
-The partition core is sized so that its cells fill 58% of it, counting every
-flop as the scan flop that replaces it after the floorplan. The core is kept
-close to square, and a margin of four rows (1.08 um) is left all round for the
-pins and the end caps.
+The partition core was sized so that its cells fill 58% of it, counting every
+flop as the scan flop that replaces it after the floorplan. The core was kept
+close to square (its height 0.977 of its width), and its width was rounded up
+to a multiple of 0.864 um and its height to a multiple of 0.54 um, so that
+the partition's pins fall on the top's M5 tracks wherever it is placed on a
+1.728 um grid. A margin of four rows (1.08 um) is left all round for the pins
+and the end caps. The outline found this way at RTL freeze is now frozen, and
+the netlist of the validation run still gives exactly that outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after synthesis
-     - 31,629, of which 7,910 are flops
+   * - Cells after synthesis (12 rotator stages)
+     - 27,817, of which 7,403 are flops
    * - Cell area with scan flops
-     - 5,455 um2
-   * - Core (58%)
-     - 98.496 x 96.120 um
-   * - Outline
-     - 100.656 x 98.280 um
+     - 4,939.5 um2
+   * - Core at 58%, before rounding
+     - 8,516 um2, 93.36 x 91.22 um
+   * - Core
+     - 94.176 x 91.260 um (8,594.5 um2)
+   * - Outline, frozen
+     - 96.336 x 93.420 um (8,999.7 um2)
+   * - Utilization at the floorplan
+     - 57.5%
    * - Utilization after placement and repair
-     - 59.1%
+     - 58.6%
+   * - SLVT after placement
+     - 5.0% of 28,928 cells
 
-The outline is larger than the 88 x 86 um of the plan because the partition
-has about 5,000 more cells than the plan assumed. The outline width is kept a
-multiple of 0.864 um and its height a multiple of 0.54 um, so that the
-partition's pins fall on the top's M5 tracks wherever it is placed on a
-1.728 um grid.
+The outline is larger than the 88 x 86 um that the first estimate of 26,000
+cells gave.
 
 Top outline
 -----------
 
-The top core is sized so that its own cells (again with scan flops), the ten
+The top core was sized so that its own cells (again with scan flops), the ten
 memories and the four partitions fill 52% of it, with a width twice its
-height. The script then widens the core if the partition row and the two bus
-columns would not fit, which does not happen at the present size.
+height, rounded up to the same grids. The script widened the core wherever
+the partition row and the two bus columns needed more room. At the frozen
+size they need 436.9 um of the 449.28 um core width, so the 2:1 rule alone
+set the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - Top's own cells with scan flops
-     - 7,806
+     - Value
+   * - Top's own cells after synthesis
+     - 50,070, of which 11,001 are flops
+   * - Top's own cell area with scan flops
+     - 8,167.0 um2
    * - Ten memories
-     - 8,234
+     - 8,233.8 um2
    * - Four partitions
-     - 39,570
-   * - Core (52%)
-     - 463.104 x 231.660 um (107,282 um2)
-   * - Outline
-     - 465.264 x 233.820 um, 1.99 to 1
+     - 35,998.8 um2
+   * - Core at 52%, before rounding
+     - 100,768 um2, 448.93 x 224.47 um
+   * - Core
+     - 449.280 x 224.640 um (100,926 um2)
+   * - Outline, frozen
+     - 451.440 x 226.800 um (102,386.6 um2), 1.99 to 1
+   * - Utilization at the floorplan
+     - 51.9%
+   * - Utilization after placement and repair
+     - 53.2%
+   * - SLVT after placement
+     - 7.9% of 62,153 cells
+
+The floorplan stage reports the utilization that the frozen outline gives and
+stops with an error if the partition row and bus columns no longer fit the
+top. The floorplan check (``outline``) fails on any outline other than the
+frozen one, in the settings or in the layout. The locked limits of the
+sign-off command also carry each outline as a die-area goal of 9,000 um2 for
+the partition and 102,400 um2 for the top.
 
 Partition row and channels
 --------------------------
 
 The partitions are placed in R0 in a row whose south edges lie 4.05 um above
 the die's south edge. The 4 um gap holds only the stream wires, which run
-straight up on M5 from each top pin to the partition pin above it. The row is
-centred with channels of 11.66 um, under the 12 um limit. Each channel carries
-the M7 power straps and the few vertical wires that reach the region between
-partitions, and it is too narrow to hold logic that matters.
+straight up on M5 from each top pin to the partition pin above it. The
+partition pitch is the largest multiple of 1.728 um that keeps each channel
+within the 12 um limit (107.136 um), which leaves channels of 10.80 um. The
+row starts at x = 15.552 um, the grid point just west of centre. Each channel
+carries the M7 power straps and the few vertical wires that reach the region
+between partitions, and it is too narrow to hold logic that matters.
 
 The partition's stream, ``pnl_clk`` and ``pnl_rst_n`` pins are on its south
 edge and all other pins on its north edge, so every partition faces the
@@ -90,10 +119,11 @@ Memory arrangement
 
 ASAP7 allows a macro only in R0, R180, MX or MY. The memories therefore stand
 upright, and their pins, which all lie on one long edge on M4, face the logic
-that uses them. The band starts 10 um above the partition row. That gap is a
-horizontal channel between the partitions' north pins and the memories. At
-6 um one placement left 303 router violations at IFFT bank 0, over partition
-1's north pins, so the gap was widened (see the top's first-pass record).
+that uses them. The band starts 10 um above the partition row, at
+y = 107.73 um. That gap is a horizontal channel between the partitions' north
+pins and the memories. At 6 um one placement left 303 router violations at
+IFFT bank 0, over partition 1's north pins, so the gap was widened (run
+record "Top, first pass to GDS").
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +165,8 @@ Sample bus columns
 Bus stage 1 is fenced to a column from the west core edge to 9.72 um from the
 die edge, and stage 2 to the same column on the east. The columns start 2 um
 above the partition row and end at the core's north edge, which gives 512
-flops about 130 um of height. The stage flops are found by their connection to
-``bus_in`` and ``bus_out`` (through any buffers), not by name. The
+flops about 126 um of height. The stage flops are found by their connection
+to ``bus_in`` and ``bus_out`` (through any buffers), not by name. The
 ``bus_in`` and ``bus_out`` pins are spread over the same height on the west
 and east edges.
 
@@ -145,7 +175,8 @@ Horizontal tracks per vertical cut
 
 Every wire that runs east and west above the partitions must cross each
 vertical cut through the band. The top routes to M7, so only M4 and M6 carry
-these wires (M2 is left to the cells). The band is 130.4 um high. M4 gives
+these wires (M2 is left to the cells). The band is 128.25 um high, from the
+partitions' north edge at y = 97.47 um to the core's north edge. M4 gives
 20.8 tracks per um and is blocked over each memory. M6 gives 15.6 tracks per
 um over the whole band, less 6.5% for the top's M6 straps (two 0.288 um
 straps every 10.8 um).
@@ -166,58 +197,58 @@ clock trunk.
      - Wires
      - Use
    * - Through capture memory 0
-     - 967
-     - 1,905
+     - 922
+     - 1,874
      - 572
      - 20%
    * - Between capture memories 0 and 1
-     - 2,717
-     - 1,905
+     - 2,672
+     - 1,874
      - 710
-     - 15%
+     - 16%
    * - Through capture memory 1
-     - 967
-     - 1,905
+     - 922
+     - 1,874
      - 760
-     - 26%
-   * - West of the IFFT banks
-     - 2,717
-     - 1,905
-     - 898
-     - 19%
-   * - Through the bank pair and twiddle memory
-     - 1,892
-     - 1,905
-     - 1,035
      - 27%
+   * - West of the IFFT banks
+     - 2,672
+     - 1,874
+     - 898
+     - 20%
+   * - Through the bank pair and twiddle memory
+     - 1,847
+     - 1,874
+     - 1,035
+     - 28%
    * - Through the profile memory
-     - 967
-     - 1,905
+     - 922
+     - 1,874
      - 948
-     - 33%
+     - 34%
    * - Through capture memory 2
-     - 967
-     - 1,905
+     - 922
+     - 1,874
      - 760
-     - 26%
+     - 27%
    * - Through capture memory 3
-     - 967
-     - 1,905
+     - 922
+     - 1,874
      - 572
      - 20%
 
 Every cut stays under 70%. The worst case of the review (an upright memory
-with M6 as the only east-west layer) does not arise, because the band leaves
-46 um of free M4 above each 84 um memory. The counts are estimates from the
-connections of the units.
+with M6 as the only east-west layer) does not arise, because each 84 um
+memory leaves 44 um of free M4 in the cut, 34 um above it and the 10 um gap
+below. The counts are estimates from the connections of the units.
 
-A global route of the first top placement agrees with them. It ended with no
-overflow, and used 17.6% of M4 and 16.8% of M6 over the whole block. The only
-hot spots lie along the pin edges of the IFFT banks, where 210 pins meet the
-lane logic. They cover 1.3% of the die, the tightest at 122% of what the
-detailed router can fill (at the pin edge of bank 3). The lane channels were
-widened from 10 to 12 um for this, which moved the hot spot but did not shrink
-it.
+The global route of the validation run agrees with them. It ended with no
+overflow and used 19.6% of M4 and 20.5% of M6 over the whole block. Its
+tightest spot lies over IFFT bank 0 at 119% of what the detailed router can
+fill, and 1.6% of the die is above 100%. At the first top placement the hot
+spots lay along the pin edges of the IFFT banks, where 210 pins meet the lane
+logic. The lane channels were widened from 10 to 12 um then, which moved the
+hot spot but did not shrink it.
 
 Pin plan
 --------
@@ -303,11 +334,13 @@ V8 spacing. Note that the flow gives M8 and M9 the resistance of the
 extraction rules, because the platform gives them none and the drop analysis
 stops without it.
 
-The partition's M5 and M6 pitch was set by its own drop. With M5 every
-10.8 um its drop was 5.2%. M5 every 2.7 um brought it to 1.4%, M6 every 5.4 um
-to 0.82%, and M6 every 2.7 um to 0.61% (VDD) and 0.66% (VSS). The denser M6
-costs the partition about a third of its M6 tracks. Its placement estimated
-about 42% routing use in the busiest 5% of the partition, so this was taken.
+The partition's M5 and M6 pitch was set by its own drop at its first
+placement (run record "First placement of the partition"). With M5 every
+10.8 um its drop was 5.2%. M5 every 2.7 um brought it to 1.4%, M6 every
+5.4 um to 0.82%, and M6 every 2.7 um to 0.61% (VDD) and 0.66% (VSS). The
+denser M6 costs the partition about a third of its M6 tracks, which it can
+spare. The global route of the validation run used 5.4% of the partition's
+M6, and its tightest spot reached 56% of what the detailed router can fill.
 
 Static drop
 -----------
@@ -318,9 +351,11 @@ At the top the feeds are modelled as 16 um bumps in a checkerboard with a
 power grid stage, before the cells are placed. It is run twice: first with
 only the memories drawing their stated power (4.0 mW per 256x128, 1.5 mW per
 128x64, 0.5 mW for the 64x28), then with each partition drawing 54 mW as well.
-The partition figure is its own estimate after placement, at 10% input
-activity and the slow corner. The analysis draws each macro's current at its
-centre, which is pessimistic for a partition.
+The 54 mW is the partition's own estimate after an earlier placement, at 10%
+input activity and the slow corner. The partition placement of the validation
+run estimates 41.5 mW in the same way, so the top's figure keeps a margin. The
+analysis draws each macro's current at its centre, which is pessimistic for a
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -330,31 +365,32 @@ centre, which is pessimistic for a partition.
      - VSS drop
      - Limit
    * - Top, memories only
-     - 1.29%
-     - 0.54%
+     - 1.16%
+     - 1.11%
      - 2.25%
    * - Top, memories and partitions
-     - 1.35%
-     - 1.28%
+     - 1.50%
+     - 1.34%
      - 2.25%
    * - Partition, placed cells, fed at its M6 pins
-     - 0.61%
-     - 0.66%
+     - 0.26%
+     - 0.27%
      - 0.75%
 
 An earlier top grid, with M7 to M9 every 21.6 um, no M5 straps of the
 memories' own and a feed of each supply every 50 um on a square grid, read
-2.60% with the memories alone, and the profile memory was the worst node. The sign-off analysis, with the workload's activity and the
-routed grid, replaces these figures.
+2.60% with the memories alone, and the profile memory was the worst node. The
+sign-off analysis, with the workload's activity and the routed grid, replaces
+these figures.
 
 Scan chains
 -----------
 
 Flops are swapped for scan flops of the same drive and threshold after the
-floorplan. After the first global placement each clock's flops are ordered in
-horizontal bands that alternate in direction, with a band height of
-sqrt(3A/n) for n flops over an area A, and the order is split evenly among
-that clock's chains. A chain never ends on the first stage of a synchronizer.
+floorplan. Each level lists its chains in port order in ``scan_chains`` of its
+settings, one clock per chain. Every clock's flops are split evenly among its
+chains, so the chains of one clock differ by at most one flop. The chain
+counts are set so that no chain is longer than 2,600 flops.
 
 .. list-table::
    :header-rows: 1
@@ -364,27 +400,85 @@ that clock's chains. A chain never ends on the first stage of a synchronizer.
      - Clock
      - Flops
    * - Partition
-     - 0
+     - 0 to 2
      - ``pnl_clk``
-     - 6,787
+     - 2,107, 2,106 and 2,106
    * - Partition
-     - 1
+     - 3
      - ``core_clk``
-     - 981
+     - 982
    * - Partition
-     - 2
-     - ``ring_clk``
-     - 142
-   * - Top
-     - 0 to 3
-     - ``core_clk``
-     - 2,507 or 2,508 each
-   * - Top
      - 4
      - ``ring_clk``
+     - 102
+   * - Top
+     - 0 to 4
+     - ``core_clk``
+     - 2,161 each in 0 to 3, 2,160 in 4
+   * - Top
+     - 5
+     - ``ring_clk``
      - 197
+   * - Top
+     - 6 + 5n to 10 + 5n
+     - partition n's clocks
+     - partition n's chains 0 to 4, joined at the top ports
 
-Chains 5 to 16 of the top are the partitions' own, joined at the top ports.
+The longest chain (2,161 flops) takes 21.6 us to load at the 100 MHz shift
+clock.
+
+The chains are stitched twice, by ``flow/scan_stitch.tcl``. After the first
+global placement, ``stitch_by_location`` orders each clock's flops in
+horizontal bands that alternate in direction. The band height is sqrt(3A/n)
+for n flops over the area A of their bounding box, held between 1 and 20 um.
+The order is cut into that clock's chains, and the placement is then run
+again incrementally with the chains in place.
+
+After the clock tree is built, ``flow/cts.tcl`` calls ``stitch_by_leaf``
+ahead of hold repair, so that the repair sees the final scan hops. It orders
+each clock's flops again by region and leaf driver. A flop's leaf is the cell
+that drives its clock pin, and its region is the clock gate above that leaf,
+if any. The regions are walked by nearest neighbour from the south-west
+corner, then the leaves of each region, then the flops of each leaf, each
+walk starting where the last one ended. Most scan hops therefore stay under
+one leaf buffer and so within one clock latency, which keeps hold buffers off
+them. In the validation run the top's ``core_clk`` flops fell under 493
+leaves in 8 regions, and the partition's ``pnl_clk`` flops under 264 leaves.
+The order is cut into chains as before.
+
+Both passes keep a chain from ending on the first stage of a synchronizer (a
+flop named ``*.stage1*``) by moving the chain's last other flop to its end. A
+chain of first stages only, or a scan flop that none of the chain clocks
+reaches, stops the stage. A restitch keeps the buffers that repair put behind
+``scan_in`` and ahead of ``scan_out``. The exception is a buffer that repair
+shared between the port and functional loads, which stays on its old flop.
+The buffers of the old hops that no longer drive anything are removed.
+
+``scripts/hold_buffers.tcl`` (``make hold-buffers``) counts the hold buffers
+of a finished level by the endpoints they serve. The second pass took most
+hold buffers off the scan hops:
+
+.. list-table:: Hold buffers after the finish stage
+   :header-rows: 1
+
+   * - Level
+     - Stitched by location only (commit eb6a5a4)
+     - Stitched again by leaf (validation run)
+   * - Top, all
+     - 8,832
+     - 6,883
+   * - Top, on scan hops
+     - 1,553
+     - 308
+   * - Partition, all
+     - 579
+     - 407
+   * - Partition, on scan hops
+     - 170
+     - 47
+
+The commit eb6a5a4 column is of the last build before the chains were split,
+with one ``pnl_clk`` chain of 6,319 flops in each partition.
 
 Clock trunk
 -----------
@@ -409,43 +503,52 @@ point and then legalized, and every trunk cell and net is kept from repair.
    * - Centre
      - 1
      - on the die's centre line, on the trunk row halfway between the top of
-       the partition row and the core's north edge (y = 162 um)
+       the partition row and the core's north edge (y = 161.6 um)
    * - Branch
      - 2
      - on the trunk row at 1/4 and 3/4 of the core width
    * - Tap
      - 4
      - on the trunk row at 1/8, 3/8, 5/8 and 7/8 of the core width, one over
-       each partition (x = 57, 170, 282 and 395 um)
+       each partition (x = 57, 170, 282 and 394 um)
    * - Leaf driver
      - 15
      - one per leaf: 2 um west of each gate, 1.5 um above each partition's
        ``core_clk`` pin, and at the centroid of each bus column and of each
        group of control registers
    * - Pad
-     - 65
+     - 66
      - ``BUFx2_ASAP7_75t_R`` cells in a chain ahead of a leaf driver
+   * - Memory buffer
+     - 7
+     - a copy of the nearest leaf tree buffer for each memory clock pin that
+       joins its registers (see below)
 
 Each leaf driver hangs on the nearest tap. The control registers are grouped
 by their nearest tap, so the control leaves are as many as the taps that
-have control registers near them (two in the run below). Before the trunk
-is built, each gate is moved to the centroid of its own sinks, and its enable
-register and the inverter behind it are placed beside the gate. The enable
-register stays a sink of a control leaf, so it is clocked with the balanced
-registers and not at the gate's early tap.
+have control registers near them (two in the validation run, under the
+second and third taps). Before the trunk is built, each gate is moved to the
+centroid of its own sinks, and its enable register and the inverter behind
+it are placed beside the gate. The enable register stays a sink of a control
+leaf, so it is clocked with the balanced registers and not at the gate's
+early tap.
 
 Below the trunk, the tree builder builds the leaf trees on the gated nets, on
 the bus and control leaf nets and on ``ring_clk`` alone. A memory within
 40 um of the registers of its gate is taken off the gated net before the
 tree is built and then driven by its own copy of the nearest leaf buffer,
 hung on that buffer's input net, so that it is clocked with the registers
-around it. A memory farther away (the capture memories, whose six gated
-registers sit near the centre) stays a sink of the builder, which buffers
-the long wire. ``pnl_clk0`` to ``pnl_clk3`` run straight from their south
-pins to the partition pins above them, with no cell at the top.
+around it. In the validation run that held for the twiddle memory and IFFT
+banks 0 to 2 (seven clock pins). A memory farther away stays a sink of the
+builder, which buffers the long wire. These are the capture memories, whose
+six gated registers sit near the centre, the profile memory (52.6 um from its
+registers) and IFFT bank 3 (47.3 um). ``pnl_clk0`` to ``pnl_clk3`` run
+straight from their south pins to the partition pins above them, with no cell
+at the top.
 
-The insertion budget of 595 ps is split as follows, in the routed run at SS
-with the late derate:
+The insertion budget of 595 ps is split as follows, read from the validation
+run's routed top and partition netlists with their parasitics at SS (late
+rising arrivals with the constraints' derate):
 
 .. list-table::
    :header-rows: 1
@@ -453,29 +556,32 @@ with the late derate:
    * - Segment
      - Delay (ps)
    * - Pin to the root, root, centre, branch and tap
-     - 141
-   * - Leaf driver
-     - 36 to 44
+     - 138 to 145
    * - Pads
-     - 0 to about 280 (25 to 30 each)
+     - 0 to 211 (24 to 40 each)
+   * - Leaf driver
+     - 20 to 26
    * - Region gate
-     - 33
-   * - Leaf tree below a gate
-     - 130 (search) to 220 (fit, 5,303 registers)
-   * - Partition, from its ``core_clk`` pin (its timing view)
-     - 151 to 167
+     - 25 to 39
+   * - Leaf tree below a gate of the top
+     - 129 (``search``) to 236 (``fit``, 5,303 registers)
+   * - Partition, from its ``core_clk`` pin to the registers behind its
+       region gate
+     - 170.5 to 176.6
 
 The slowest leaf sets the aim. It is the ``fit`` region, whose tree has five
 levels, and it gets no pad. The script measures the middle of each leaf's
 latency range on the placed design, adds one pad per 25 ps of its gap to the
 aim, and measures again, for at most four rounds. A partition's latency is
 the arrival at its pin plus the minimum and maximum clock tree path of its
-timing view, looked up at the slew at the pin. The placement estimate reads
-about 75 ps more insertion than the routed design, but the balance holds.
+timing view, looked up at the slew at the pin (153.6 to 168.8 ps in the
+clock tree stage of the validation run). The placement estimate set the aim at 535.1 ps, which reads
+57 to 99 ps more than the routed leaves, but the balance holds.
 
-The run record "Make signoff from a clean checkout" gave these figures on
-the flat design (the top's and the partitions' routed netlists and
-parasitics) at SS:
+The trunk report of the validation run gave these figures on the flat design
+(the top's and the partitions' routed netlists and parasitics) at SS. The
+block-wide figures include the memory clock pins of the capture, IFFT and
+search regions and are therefore estimates.
 
 .. list-table::
    :header-rows: 1
@@ -484,28 +590,28 @@ parasitics) at SS:
      - Measured
      - Limit
    * - ``core_clk`` insertion, pin to any sink
-     - 418.0 to 460.7 ps
+     - 435.3 to 481.3 ps (estimate)
      - 595 ps
    * - ``core_clk`` skew, block-wide
-     - 42.8 ps
+     - 46.0 ps (estimate)
      - 100 ps
    * - ``core_clk`` skew, worst region (``ctrl``)
-     - 25.8 ps
+     - 29.0 ps
      - 80 ps
-   * - Worst enable slack (``search``)
-     - 424.2 ps
+   * - Worst enable slack (``fit``)
+     - 436.7 ps
      - 0 ps
    * - Gated share of ``core_clk`` registers, bus stages aside
      - 96.3% of 13,708
      - 85%
    * - ``pnl_clk0`` to ``pnl_clk3`` insertion, pin to any register
-     - 156.1 to 167.0 ps
+     - 154.9 to 167.3 ps
      - 350 ps
    * - ``pnl_clk0`` to ``pnl_clk3`` skew
-     - 10.9 ps
+     - 12.4 ps
      - 80 ps
    * - ``ring_clk`` insertion and skew
-     - 233.8 to 247.3 ps, 13.5 ps
+     - 258.9 to 274.3 ps, 15.4 ps
      - none
 
 ``make trunk-report`` prints the full table, one row per region and one per
@@ -515,10 +621,24 @@ Checking the floorplan
 ----------------------
 
 ``scripts/check_floorplan.py LEVEL`` reads the placed DEF and the level's
-settings and fails on any miss of the rules above: utilization within 1 point
-under and 4 points over the target, SLVT at most 35% of cells, legal macro
-orientations, keep-outs with no cells in them, pin sides, the top routing
-layer, the 2:1 outline, the partition row and its channels, each capture
-memory over its own partition, the bus stage columns within 10 um of their
-edges, and every scan flop on a chain of the planned clock that runs from
-``scan_in`` to ``scan_out``.
+settings and fails on any miss of the rules above:
+
+* the outline, in the settings and in the layout, equal to the frozen one
+* utilization within 1 point under and 4 points over the target
+* SLVT at most 35% of cells
+* legal macro orientations, and keep-outs with no cells in them
+* pin sides and the top routing layer
+* the 2:1 outline (1.9 to 2.1), the partition row and its channels
+* each capture memory over its own partition, and the bus stage columns
+  within 10 um of their edges
+* every scan flop on a chain of the planned clock that runs from ``scan_in``
+  to ``scan_out`` and does not end on a synchronizer's first stage
+* each clock's chains at most 2,600 flops long and within 4 flops of each
+  other
+
+The check reads the chains of the first stitch, because it runs on the placed
+design. The scan flush holds the final chains to the same rules (see
+"Scan shift simulation" in the verification plan). On the validation run's
+placed designs the partition passed all 23 checks and the top all 32. The
+``outline`` check failed, as it should, on a copy of the partition's placed
+DEF with a die 97.200 um wide.

@@ -1,73 +1,329 @@
 Integration notes
 =================
 
-Lovebird-TDOA is delivered as one hard block, ``tdoa_top``, with the four panel
-partitions (``tdoa_panel``) and ten memories inside it. This page tells you
-what the chip around it must provide. The ports, formats and registers are in
-the interface guide, and the floorplan and clock plan in the specification.
+Lovebird-TDOA reaches the chip as one hard block, ``tdoa_top``. It holds the
+four panel partitions (``tdoa_panel``) in a row along the south edge, ten
+memories in a band above them, the sequencer and north port registers, and the
+two stages of the low-PHY sample bus against the west and east edges. It takes
+one supply pair. You place it as a black box with its LEF and time it with its
+Liberty views. Ports and registers are given in the Lovebird-TDOA interface
+guide, and the floorplan and clock trunk in the floorplan guide.
+
+Every measured figure here comes from the layout of the validation run of
+commit 376f356 (run record "Closure of the release candidate"), which the
+release build repeats. Where sign-off and the
+trunk report give no figure, it was read from that layout by a flat timing
+reading of both levels' routed netlists and parasitics, with the 5% derate of
+the constraints, and the text says so. A figure marked (estimate) rests on
+the memories' typical-only timing views or on the partition's timing view.
 
 Clocks
 ------
 
-``core_clk`` must be the radio unit PLL's 1.0625 GHz clock that also clocks
-the low-PHY sample bus, because the bus passes through two of this block's
-flops and is timed against its neighbours on that clock. The block's clock
-insertion from the ``core_clk`` pin to any flop is at most 595 ps. Balance the
-neighbours' bus registers to that insertion.
+============================  ===========  ===============================  =========
+Clock                         Period (ps)  Pin centre, x and y (um)         Edge
+============================  ===========  ===============================  =========
+``core_clk``                  941.176      225.708, 226.650                 north, M5
+``pnl_clk0`` to ``pnl_clk3``  1017.252     61.212, 168.348, 275.484 and     south, M5
+                                           382.620, all at 0.150
+``ring_clk``                  10,000       213.996, 226.758                 north, M5
+============================  ===========  ===============================  =========
 
-Each ``pnl_clkN`` comes from panel n's low-PHY at 983.04 MHz and enters on the
-south edge under partition n. It may have any phase and a small frequency
-offset against ``core_clk``. ``ring_clk`` is the 100 MHz register ring clock.
-Every crossing between these clocks is inside the block, so the chip needs
-no timing relation between them.
+The positions are those of the final DEF. ``core_clk`` is fixed at the middle
+of the north edge, the root of the trunk, and each ``pnl_clkN`` under its
+partition's clock pin. ``ring_clk`` is placed by the pin placer.
 
-In scan shift every clock runs at 100 MHz with ``scan_en`` at 1. No chain
-crosses clocks, so the tester may run the clocks with any phase.
+``core_clk`` comes from the radio unit PLL and must also clock the
+neighbours across the sample bus. Each ``pnl_clkN`` comes from panel n's
+low-PHY and is asynchronous to ``core_clk`` and to the other panels, and
+``ring_clk`` is asynchronous to all of them. Every crossing lies inside the
+block and passes a two-stage synchronizer, so the chip needs no phase or
+frequency relation between these clocks. The specification gives no frequency
+range. The testbench ran the panel clocks up to 260 ppm fast with no FIFO
+overflow.
+
+The constraints set no input transition. They drive each clock pin from a
+``BUFx8_ASAP7_75t_R`` (data inputs from a ``BUFx4_ASAP7_75t_R``) with an ideal
+edge at the driver's input, which gave the transitions below at the pins, read
+flat. Drive the clock pins at least this fast. The Liberty views give each
+clock's insertion in clock tree path tables against the pin's transition, so a
+slower edge shows in your timing but reduces the block's margins.
+
+============================  =====================  =====================
+Pin                           Transition at SS (ps)  Transition at FF (ps)
+============================  =====================  =====================
+``core_clk``                  14 to 16               7 to 8
+``pnl_clk0`` to ``pnl_clk3``  23 to 25               12 to 13
+``ring_clk``                  26 to 29               13 to 15
+============================  =====================  =====================
+
+``bus_out`` is ``bus_in`` two ``core_clk`` cycles later, through two rows of
+512 ungated flops. Balance the registers that drive ``bus_in`` and take
+``bus_out`` in the neighbouring blocks to the arrivals below. The 595 ps
+insertion limit alone is not enough, because the setup and hold margins
+across the bus follow from the real arrival at these flops. The table gives
+the arrival from the ``core_clk`` pin at every flop of each stage, read flat.
+Nominal is without derate, and early and late carry the 5% derate.
+
+======  ==================  ==============  ==============  ==============
+Corner  Stage               Nominal (ps)    Early (ps)      Late (ps)
+======  ==================  ==============  ==============  ==============
+SS      1, from ``bus_in``  450.1 to 454.3  410.4 to 414.3  472.6 to 477.0
+SS      2, to ``bus_out``   430.3 to 434.8  392.6 to 396.4  451.8 to 456.6
+FF      1, from ``bus_in``  252.8 to 256.5  232.6 to 235.8  265.4 to 269.3
+FF      2, to ``bus_out``   243.5 to 248.1  224.0 to 227.9  255.7 to 260.6
+======  ==================  ==============  ==============  ==============
+
+The trunk report of the same run reads 443.3 to 451.6 ps for the bus leaf at
+SS with the late derate, and 418.0 to 460.7 ps over every ``core_clk`` sink.
+
+In scan shift every clock runs at 100 MHz (10,000 ps) with ``scan_en`` at 1,
+which also opens every clock gate through its test enable. No chain crosses
+clocks, so the tester may run the clocks with any phase.
 
 Resets
 ------
 
-Every reset is an asynchronous active-low input. Hold it for at least 100 ns.
-You may reset one domain alone: the others keep running, the bus keeps
-passing, and the interface guide gives the effect on each port.
+``core_rst_n``, ``pnl_rst_n0`` to ``pnl_rst_n3`` and ``ring_rst_n`` are
+asynchronous and active low. Each is taken into every domain that it reaches
+through a two-stage synchronizer, for assertion and release alike. Hold each
+reset low for at least 100 ns (Lovebird-TDOA interface, section Clocks and
+resets). That covers ten ``ring_clk`` cycles, enough for two synchronizer
+edges, the region enable register, two edges of every gated region and the
+slowest handshake between domains. The constraints bound each reset pin to
+one ``core_clk`` period with no hold check, so your reset drivers need no
+timing relation to any clock.
 
-Interfaces and budgets
-----------------------
+The resets may be asserted and released at any time and in any order. At
+start-up you normally release them together. The twiddle table then loads, and
+``desc_tready`` rises within 2,000 core cycles of the release of
+``core_rst_n``. Other orders do the following.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Side
-     - Budget outside the block
-   * - Panel streams
-     - south, under partition n
-     - 450 ps each way
-   * - Sample bus
-     - ``bus_in`` west, ``bus_out`` east
-     - 500 ps each way
-   * - Descriptors and reports
-     - north
-     - 380 ps each way
-   * - Register ring
-     - north
-     - 4.0 ns each way
+   * - Case
+     - Outcome
+   * - ``core_rst_n`` released before a panel's reset
+     - The core loads its twiddles and accepts descriptors, while the panel
+       keeps ``pnlN_axis_tready`` low. If the panel's reset is asserted during
+       an occasion, its report carries the ``reset`` flag, so release every
+       panel before you send the first descriptor.
+   * - A panel's reset released before ``core_rst_n``
+     - The panel's stream is ready and its beats are discarded, because the
+       core reset holds the panel's FIFO write side and its picker disarmed.
+   * - ``ring_rst_n`` released before or after the others
+     - ``ring_tx_frame`` is low while the ring is in reset. A ring read of a
+       core register returns its reset value while the core is in reset.
+       ``CONTROL`` and ``TIMEOUT`` keep their values through a ring reset and
+       are cleared by ``core_rst_n``.
+   * - ``core_rst_n`` during an occasion
+     - The occasion is abandoned with no report, and the kept calibration
+       terms are lost, so you must calibrate again.
+   * - ``pnl_rst_nN`` during an occasion
+     - The occasion completes and panel n's report carries the ``reset``
+       flag. The other panels are not affected.
 
-Each budget counts from the mean clock arrival at the block's port registers.
+The bus stages have no reset. They pass ``bus_in`` to ``bus_out`` in every
+cycle, during any reset too, once ``core_clk`` has given two edges.
 
 Power
 -----
 
-The block takes one supply (``VDD``, ``VSS``). Its grid reaches M9 and expects
-the chip's bumps over it on a regular pitch. The static drop inside the block
-is held to 2.25% at the top level and 0.75% inside each partition, so the
-chip's own grid must keep its drop to the block's pins within what remains of
-its budget.
+Sign-off read 123.0 mW (estimate) for the block on the workload run at TT
+(0.70 V, 25 C), which is 175.7 mA (estimate) into ``VDD`` and out of ``VSS``.
+That figure counts each partition at the 13.46 mW of its own run and each
+memory at what its view and its stated power give. It is an average over the
+26.4 us workload, from activity without cell delays, so glitches are left out.
+No peak current or dynamic drop was analysed.
 
-Hand-off views
---------------
+The supply pins are 42 vertical M9 straps per rail, 1.6 um wide, from y =
+1.071 to 225.729 um, at a pitch of 10.8 um. The ``VSS`` straps are centred at
+x = 3.08 um plus multiples of 10.8 um, and the ``VDD`` straps 2.6 um east of
+them. Horizontal M8 straps of the same width and pitch per rail lie under
+them.
 
-``make handoff`` builds the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and the SDC of each mode for ``tdoa_top``, and the same views of
-``tdoa_panel`` that the top was built on. The memories' timing views are
-typical only, so every timing figure that rests on them is an estimate.
+The 3% static drop limit per rail is shared as 2.25% at the top and 0.75%
+inside each partition. Both analyses below take the supply as ideal at the
+feeds. Sign-off held every M9 strap at 0.70 V along its whole length. The
+power grid stage fed the grid from 16 um bumps in a checkerboard of 35 um
+pitch (``VDD`` where the column and row numbers add to an even number), which
+gives each supply a bump every 49.5 um on the diagonals, 39 per supply over
+the block. Your bumps and grid must feed the M9 straps at least as well as
+that pattern, and any drop between your bumps and the straps adds to these
+figures.
+
+===========================  =================================  =======  =======  =====
+Analysis                     Feeds and load                     ``VDD``  ``VSS``  Limit
+===========================  =================================  =======  =======  =====
+Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.29%    2.25%
+Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.18%    0.17%    0.75%
+Both levels added                                               1.75%    1.46%    3%
+Power grid stage of the top  35 um checkerboard, memories at    1.50%    1.34%    2.25%
+                             their stated power, 54 mW per
+                             partition, 0.63 V, no cells
+===========================  =================================  =======  =======  =====
+
+Every figure of the top, and so the sums, is an estimate.
+
+The worst node of the routed top lies at the twiddle memory, 11 mV on ``VDD``.
+
+Layout
+------
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Outline (LEF ``SIZE``, ``BLOCK``)  451.44 x 226.80 um, origin at 0, 0, 1.99 to 1
+Core                               449.28 x 224.64 um, 1.08 um inside the outline
+Partitions                         96.336 x 93.420 um, R0, lower left corners at
+                                   x = 15.552, 122.688, 229.824 and 336.960 um,
+                                   y = 4.050 um, 10.8 um channels
+Routing                            signals to M7 (M6 in the partitions), grid to M9
+=================================  ===============================================
+
+Place the block in R0, MX, MY or R180 only. A quarter turn would put its rows
+and memories across the fins, which ASAP7 does not allow.
+
+No signal is routed on M8 or M9, which hold only the supply straps. The
+straps leave a free gap of 6.6 um in every 10.8 um pitch on both layers. The
+abstract LEF nevertheless obstructs every layer from M1 to M9 over the whole
+outline, so your router will not cross the block as delivered. If you need to
+route over it, use only those gaps on M8 and M9, and time the block again
+with the coupling of your wires, which its SPEF does not hold.
+
+Inside the outline every memory and partition has a 2 um placement keep-out,
+and the bus stage flops are fenced into 8.64 um columns at the west and east
+core edges. The project sets no keep-out outside the outline.
+
+=====  =====  ===========================================  =================
+Edge   Layer  Pins                                         Span (um)
+=====  =====  ===========================================  =================
+North  M5     ``desc_*``, ``rpt_*``, ``ring_*``,           x = 0.7 to 450.6
+              ``core_clk``, ``core_rst_n``, ``scan_en``,
+              ``scan_in``, ``scan_out``
+South  M5     ``pnlN_axis_*``, ``pnl_clkN`` and            x = 19.2 to 425.0
+              ``pnl_rst_nN``, under partition n
+West   M4     ``bus_in[511:0]``                            y = 99.5 to 184.3
+East   M4     ``bus_out[511:0]``                           y = 99.5 to 184.3
+=====  =====  ===========================================  =================
+
+Every signal pin touches the outline and is 0.024 um wide. The pin order file
+in the hand-off gives each pin's position.
+
+Scan
+----
+
+Every flop is a scan flop on a chain of its own clock. Each chain runs from
+its ``scan_in`` pin to its ``scan_out`` pin with no scan compression, so your
+tester or the chip's compressor sees every chain. The memories are on no
+chain, and the block has no memory self-test. The scan chain description in
+the hand-off lists each chain's clock, pins, length and first and last flop.
+
+===============  =============  ======  ===============
+Where            Clock          Chains  Flops per chain
+===============  =============  ======  ===============
+Top's own logic  ``core_clk``   5       2,160 or 2,161
+Top's own logic  ``ring_clk``   1       197
+Each partition   ``pnl_clkN``   3       2,106 or 2,107
+Each partition   ``core_clk``   1       982
+Each partition   ``ring_clk``   1       102
+===============  =============  ======  ===============
+
+The block has 26 chains, at most 2,600 flops each. The longest takes 2,161
+shift cycles, 21.6 us at the 100 MHz shift clock. Hold ``scan_en`` at 1 for
+the whole shift and at 0 in
+functional operation and capture. It is constant in both modes, so neither
+mode times its own tree, and you must let it settle before the first shift or
+capture edge.
+
+Memories
+--------
+
+======================  =====  ============================================  ============
+Model                   Count  Use                                           Stated power
+======================  =====  ============================================  ============
+``fakeram_256x128``     5      four capture memories and the profile memory  4.0 mW
+``fakeregfile_128x64``  4      IFFT banks                                    1.5 mW
+``fakeram7_64x28``      1      twiddle table                                 0.5 mW
+======================  =====  ============================================  ============
+
+The memories are the kit's models. Their timing views are typical only and
+are used at every corner with a 10% derate, and their layout is empty, so the
+block's GDS holds them as empty cells. When characterized memories arrive, you
+must merge their layouts and time the block again at SS and FF, and read the
+supply current and static drop again with their power. A memory that differs
+from its model in outline or pin position needs a new layout of the block.
+The present margins below, read flat, are what the characterized views may
+use up.
+
+==============================  ======  =====================  ===============================
+Check                           Corner  Worst slack, estimate  Where
+==============================  ======  =====================  ===============================
+Clock-to-output into the logic  SS      +34.8 ps               a 256x128 memory's read data
+                                                               into the path search
+Setup at address and data pins  SS      +91.7 ps               a capture memory's address
+Hold at the memory pins         FF      +13.6 ps               the profile memory's write data
+Hold at the memory pins         FF      +15.2 ps               an IFFT bank's write data
+Hold at the memory pins         FF      +28.4 ps               the twiddle memory's address
+==============================  ======  =====================  ===============================
+
+Port budgets
+------------
+
+Each budget is the delay left outside the block, set as the port's input or
+output delay. It counts from the mean clock arrival at the block's own port
+registers of that clock, taken from sign-off without derate. The minimum delay
+of every port is 0, so the block meets hold with data that changes right at
+that arrival. The shift mode keeps the same delays. At chip level you time the
+block with its Liberty views, and your paths to and from its pins must fit
+these budgets.
+
+=============================  ============  ===========  =================================
+Ports                          Clock         Budget (ps)  Counts from, SS, TT and FF (ps)
+=============================  ============  ===========  =================================
+``pnlN_axis_*``                ``pnl_clkN``  450          the edge at the pin, because the
+                                                          top has no register on that clock
+                                                          (estimate)
+``bus_in``, ``bus_out``        ``core_clk``  500          409.9, 302.2 and 241.6
+``desc_*``, ``rpt_*``          ``core_clk``  380          409.9, 302.2 and 241.6
+``ring_rx_*``, ``ring_tx_*``   ``ring_clk``  4,000        234.7, 173.8 and 139.4
+``scan_in``, ``scan_out``      the chain's   380, 450     as the other ports of the chain's
+                                             or 4,000     clock
+Resets                         none          941          the pin, to every synchronizer,
+                                                          with no hold check
+``scan_en``                    none          none         constant in each mode
+=============================  ============  ===========  =================================
+
+The bus budget counts from the mean over every ``core_clk`` port register,
+which lies about 20 ps ahead of the bus stage flops at SS and level with them
+at FF.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``.
+You integrate ``tdoa_top``. The partition's views, named alike, are the ones
+that the top was built on. One SPEF serves every corner.
+
+======================  ========================================================  =========
+View                    File of ``tdoa_top``                                      Partition
+======================  ========================================================  =========
+Database and DEF        ``tdoa_top.odb``, ``tdoa_top.def``                        yes
+GDS                     ``tdoa_top.gds``, partitions merged, memories empty       yes
+LEF abstract            ``tdoa_top.lef``                                          yes
+Liberty                 ``tdoa_top_SS.lib`` (0.63 V, 100 C), ``tdoa_top_TT.lib``  yes
+                        (0.70 V, 25 C), ``tdoa_top_FF.lib`` (0.77 V, 0 C)
+Netlist                 ``tdoa_top.v``, and ``tdoa_top_pg.v`` with supplies       yes
+Routed parasitics       ``tdoa_top.spef``                                         yes
+SDC per mode and corner ``tdoa_top.func.SS.sdc`` to ``tdoa_top.shift.FF.sdc``     yes
+Pin order               ``tdoa_top_pins.csv``                                     yes
+Scan chains             ``tdoa_top_scan_chains.txt``                              yes
+Trunk plan              ``tdoa_top_trunk_plan.txt``                               no
+Manifest                ``MANIFEST``, each file's sha256 and the commit           yes
+======================  ========================================================  =========
+
+The SDC files are written from the final database in each mode and stand
+alone, with every budget's clock arrival resolved to a figure. That arrival
+differs by corner, so each mode has one file for each corner. Every view is
+loaded in a fresh timing session before the manifest is written.

@@ -337,7 +337,7 @@ reset is released.
    * - ``ring_tx_frame``
      - ``ring_clk``
      - cycle 3 of reset, 6 cycles before the release
-   * - ``scan_out[16:0]``
+   * - ``scan_out[25:0]``
      - chain's clock
      - the first sample (tied low in the RTL)
 
@@ -359,11 +359,13 @@ an edge, and the region's reset lands anyway. A copy of the RTL with
 Scan shift simulation
 ---------------------
 
-``scripts/scan_flush.py`` flushes a pattern through every scan chain of both
-levels on the stitched netlist. By default it reads the latest of
-``finish.v``, ``route.v``, ``cts.v`` and ``place.v`` in ``build/LEVEL/``, and
-``--netlist LEVEL=FILE`` names another one. Run it from the repository root
-after the netlists are written::
+``make scan-flush`` checks the stitched chains of both levels in two steps,
+and ``make signoff`` runs it among the project's own checks. The first step,
+``scripts/scan_flush.py``, flushes a pattern through every scan chain. By
+default it reads the latest of ``final.v``, ``route.v``, ``cts.v`` and
+``place.v`` in ``build/LEVEL/``, and ``--netlist LEVEL=FILE`` names another
+one. You can run it alone from the repository root after the netlists are
+written::
 
     python3 scripts/scan_flush.py tdoa_panel tdoa_top
 
@@ -374,9 +376,11 @@ and stops at ``scan_out[N]``. At the top, a chain that enters a partition's
 partition's netlist. The length and the inversions of every chain come from
 this trace. Every ``SDFH`` flop inverts because it has only ``QN``, and so does
 every inverter on the path. The clock of every flop is traced back through
-buffers and clock gates to a port, and a chain with flops of more than one
-clock fails. A chain that ends anywhere but on its own ``scan_out`` fails
-before simulation.
+buffers and clock gates to a port. A chain fails before simulation if it holds
+flops of more than one clock, ends anywhere but on its own ``scan_out``, or
+ends on the first stage of a synchronizer (a flop named ``*.stage1``). The
+level's own chains of each clock must also be at most 2,600 flops long and
+within 4 flops of each other, or the level fails.
 
 The traced chains are then simulated without cell timing, with the kit's cell
 models of every threshold voltage and the memory models in ``rtl/models/``.
@@ -387,7 +391,21 @@ the 64 bits must come out on ``scan_out[N]``, inverted when the chain has an
 odd number of inversions. A wrong or unknown bit fails the chain. The
 testbench and logs are written to ``build/scan_flush/LEVEL/``.
 
-.. list-table:: Results on the placed netlists
+The second step, ``scripts/scan_enable.tcl``, times ``scan_en`` on each
+finished level at SS in the shift mode. The shift constraints hold
+``scan_en`` at 1, so the script removes that case analysis and launches the
+port from a virtual clock with no input delay. It walks the ``scan_en`` tree
+through buffers and inverters, and the level fails if the tree reaches any
+load other than a scan flop, a clock gate's test enable or a partition pin, or
+misses an enable pin of the level. At every enable pin the arrival plus the
+setup time must be under the shift period (10 ns, or ``SHIFT_PERIOD`` in ns),
+and at every enable and partition pin the transition must be under the pin's
+``max_transition`` in its Liberty file. A partition is seen at the top through
+its timing view, which ends ``scan_en`` at its pin, so the tree inside is
+timed by the partition's own run. The log of each level is
+``build/LEVEL/scan_enable.log``.
+
+.. list-table:: Chains of the validation run of commit 376f356 (final netlists)
    :header-rows: 1
 
    * - Level
@@ -399,55 +417,95 @@ testbench and logs are written to ``build/scan_flush/LEVEL/``.
    * - ``tdoa_panel``
      - 0
      - ``pnl_clk``
-     - 6,787
-     - yes (6,827 inversions)
+     - 2,107
+     - yes (2,109 inversions)
      - returned
    * - ``tdoa_panel``
-     - 1
-     - ``core_clk``
-     - 981
-     - yes
-     - returned
-   * - ``tdoa_panel``
-     - 2
-     - ``ring_clk``
-     - 142
+     - 1 and 2
+     - ``pnl_clk``
+     - 2,106 each
      - no
      - returned
-   * - ``tdoa_top``
-     - 0 to 2
-     - ``core_clk``
-     - 2,701 each
-     - yes
-     - returned
-   * - ``tdoa_top``
+   * - ``tdoa_panel``
      - 3
      - ``core_clk``
-     - 2,698
+     - 982
      - no
+     - returned
+   * - ``tdoa_panel``
+     - 4
+     - ``ring_clk``
+     - 102
+     - no
+     - returned
+   * - ``tdoa_top``
+     - 0 to 3
+     - ``core_clk``
+     - 2,161 each
+     - yes
      - returned
    * - ``tdoa_top``
      - 4
+     - ``core_clk``
+     - 2,160
+     - no
+     - returned
+   * - ``tdoa_top``
+     - 5
      - ``ring_clk``
      - 197
      - yes
      - returned
    * - ``tdoa_top``
-     - 5 to 16
-     - the partition's clock
+     - 6 + 5n to 10 + 5n
+     - partition n's clocks (``pnl_clkN``, ``core_clk``, ``ring_clk``)
      - as in the partition
      - as in the partition
-     - broken: each partition ``scan_out`` pin is left unconnected, and
-       ``scan_out[16:5]`` are driven from tie cells
+     - returned, all 20
 
-With ``scan_out[16:5]`` joined by hand to the partitions' ``scan_out`` pins in
-a copy of the top netlist, all 17 chains of the top returned the pattern
-(chains 5, 8, 11 and 14 at 6,787 flops on ``pnl_clk0`` to ``pnl_clk3``).
+All 5 chains of the partition and all 26 chains of the top returned the
+pattern, every clock passed the length and balance rules, and no chain ends
+on a synchronizer's first stage. The longest chain (2,161 flops) takes
+21.6 us to load at 100 MHz.
 
-The check failed, as it should, on two copies of the partition netlist. In the
-first, the ``SI`` pin of the second flop of chain 1 was tied low, and the
-trace reported chain 1 broken after one flop. In the second, the ``SE`` pin of
-that flop was tied low, and chain 1 returned 64 wrong bits out of 64.
+.. list-table:: ``scan_en`` in the validation run of commit 376f356 (SS, 10 ns)
+   :header-rows: 1
+
+   * - Level
+     - Enable pins
+     - Worst arrival plus setup
+     - Worst transition (limit)
+     - Result
+   * - ``tdoa_panel``
+     - 7,404 (7,403 scan flops, 1 clock gate)
+     - 737.6 ps
+     - 188.0 ps (320.0 ps)
+     - pass
+   * - ``tdoa_top``
+     - 11,008 (11,001 scan flops, 7 clock gates) and 4 partition pins
+     - 1,056.1 ps, at a ``bus_out`` stage flop
+     - 301.0 ps (320.0 ps), in IFFT lane 3
+     - pass
+
+At the top the partition pins see ``scan_en`` arrive at 453.7 to 925.9 ps
+with a transition of 35.0 to 120.6 ps, against a limit of 308.2 ps. Note
+that the top's slowest ``scan_en`` transition is only 19 ps inside its limit.
+
+The checks were seen to fail on bad inputs:
+
+* The length rule failed on the final partition netlist of commit eb6a5a4,
+  whose single ``pnl_clk`` chain of 6,319 flops still returned the pattern.
+* The synchronizer rule failed on a copy of the validation run's partition
+  netlist in which the last flop of chain 3 was renamed as a first stage.
+* The ``scan_en`` timing failed on the validation run's partition with the
+  shift period cut to 700 ps (``SHIFT_PERIOD=0.7``), at 61 enable pins.
+* On two copies of an earlier partition netlist, in which chain 1 was the
+  ``core_clk`` chain, tying the ``SI`` pin of the second flop of chain 1 low
+  made the trace report chain 1 broken after one flop, and tying that flop's
+  ``SE`` pin low made chain 1 return 64 wrong bits out of 64.
+
+The balance rule within one clock (chains at most 4 flops apart) has not been
+seen to fail on its own, because no netlist with such chains was tried.
 
 Partition testbench
 -------------------
