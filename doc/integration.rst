@@ -11,11 +11,11 @@ guide, and the floorplan and clock trunk in the floorplan guide.
 
 Every measured figure here comes from the layout of the validation run of
 commit 376f356 (run record "Closure of the release candidate"), which the
-release build repeats. Where sign-off and the
-trunk report give no figure, it was read from that layout by a flat timing
-reading of both levels' routed netlists and parasitics, with the 5% derate of
-the constraints, and the text says so. A figure marked (estimate) rests on
-the memories' typical-only timing views or on the partition's timing view.
+release build repeats. Where sign-off and the trunk report give no figure, it
+was read from that layout by a flat timing reading of both levels' routed
+netlists and parasitics, with the 5% derate of the constraints, and the text
+says so. A figure marked (estimate) rests on the memories' typical-only
+timing views or on the partition's timing view.
 
 Clocks
 ------
@@ -74,8 +74,9 @@ FF      1, from ``bus_in``  252.8 to 256.5  232.6 to 235.8  265.4 to 269.3
 FF      2, to ``bus_out``   243.5 to 248.1  224.0 to 227.9  255.7 to 260.6
 ======  ==================  ==============  ==============  ==============
 
-The trunk report of the same run reads 443.3 to 451.6 ps for the bus leaf at
-SS with the late derate, and 418.0 to 460.7 ps over every ``core_clk`` sink.
+The trunk report of the same layout reads 451.8 to 477.0 ps for the bus leaf
+at SS with the late derate, and 435.3 to 481.3 ps over every ``core_clk``
+sink.
 
 In scan shift every clock runs at 100 MHz (10,000 ps) with ``scan_en`` at 1,
 which also opens every clock gate through its test enable. No chain crosses
@@ -130,9 +131,9 @@ cycle, during any reset too, once ``core_clk`` has given two edges.
 Power
 -----
 
-Sign-off read 123.0 mW (estimate) for the block on the workload run at TT
-(0.70 V, 25 C), which is 175.7 mA (estimate) into ``VDD`` and out of ``VSS``.
-That figure counts each partition at the 13.46 mW of its own run and each
+Sign-off read 124.4 mW (estimate) for the block on the workload run at TT
+(0.70 V, 25 C), which is 177.7 mA (estimate) into ``VDD`` and out of ``VSS``.
+That figure counts each partition at the 13.82 mW of its own run and each
 memory at what its view and its stated power give. It is an average over the
 26.4 us workload, from activity without cell delays, so glitches are left out.
 No peak current or dynamic drop was analysed.
@@ -156,9 +157,9 @@ figures.
 ===========================  =================================  =======  =======  =====
 Analysis                     Feeds and load                     ``VDD``  ``VSS``  Limit
 ===========================  =================================  =======  =======  =====
-Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.29%    2.25%
-Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.18%    0.17%    0.75%
-Both levels added                                               1.75%    1.46%    3%
+Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.28%    2.25%
+Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.15%    0.16%    0.75%
+Both levels added                                               1.72%    1.45%    3%
 Power grid stage of the top  35 um checkerboard, memories at    1.50%    1.34%    2.25%
                              their stated power, 54 mW per
                              partition, 0.63 V, no cells
@@ -171,16 +172,16 @@ The worst node of the routed top lies at the twiddle memory, 11 mV on ``VDD``.
 Layout
 ------
 
-=================================  ===============================================
-Item                               Value
-=================================  ===============================================
-Outline (LEF ``SIZE``, ``BLOCK``)  451.44 x 226.80 um, origin at 0, 0, 1.99 to 1
-Core                               449.28 x 224.64 um, 1.08 um inside the outline
-Partitions                         96.336 x 93.420 um, R0, lower left corners at
-                                   x = 15.552, 122.688, 229.824 and 336.960 um,
-                                   y = 4.050 um, 10.8 um channels
-Routing                            signals to M7 (M6 in the partitions), grid to M9
-=================================  ===============================================
+===================================  ===============================================
+Item                                 Value
+===================================  ===============================================
+Outline (LEF ``SIZE``,   ``BLOCK``)  451.44 x 226.80 um, origin at 0, 0, 1.99 to 1
+Core                                 449.28 x 224.64 um, 1.08 um inside the outline
+Partitions                           96.336 x 93.420 um, R0, lower left corners at
+                                     x = 15.552, 122.688, 229.824 and 336.960 um,
+                                     y = 4.050 um, 10.8 um channels
+Routing                              signals to M7 (M6 in the partitions), grid to M9
+===================================  ===============================================
 
 Place the block in R0, MX, MY or R180 only. A quarter turn would put its rows
 and memories across the fins, which ASAP7 does not allow.
@@ -202,10 +203,10 @@ Edge   Layer  Pins                                         Span (um)
 North  M5     ``desc_*``, ``rpt_*``, ``ring_*``,           x = 0.7 to 450.6
               ``core_clk``, ``core_rst_n``, ``scan_en``,
               ``scan_in``, ``scan_out``
-South  M5     ``pnlN_axis_*``, ``pnl_clkN`` and            x = 19.2 to 425.0
+South  M5     ``pnlN_axis_*``, ``pnl_clkN`` and            x = 19.2 to 424.5
               ``pnl_rst_nN``, under partition n
-West   M4     ``bus_in[511:0]``                            y = 99.5 to 184.3
-East   M4     ``bus_out[511:0]``                           y = 99.5 to 184.3
+West   M4     ``bus_in[511:0]``                            y = 99.5 to 185.5
+East   M4     ``bus_out[511:0]``                           y = 99.5 to 185.5
 =====  =====  ===========================================  =================
 
 Every signal pin touches the outline and is 0.024 um wide. The pin order file
@@ -260,12 +261,12 @@ use up.
 ==============================  ======  =====================  ===============================
 Check                           Corner  Worst slack, estimate  Where
 ==============================  ======  =====================  ===============================
-Clock-to-output into the logic  SS      +34.8 ps               a 256x128 memory's read data
+Clock-to-output into the logic  SS      +58.8 ps               a 256x128 memory's read data
                                                                into the path search
-Setup at address and data pins  SS      +91.7 ps               a capture memory's address
-Hold at the memory pins         FF      +13.6 ps               the profile memory's write data
-Hold at the memory pins         FF      +15.2 ps               an IFFT bank's write data
-Hold at the memory pins         FF      +28.4 ps               the twiddle memory's address
+Setup at address and data pins  SS      +91.8 ps               a capture memory's address
+Hold at the memory pins         FF      +15.3 ps               an IFFT bank's write data
+Hold at the memory pins         FF      +15.8 ps               the profile memory's write data
+Hold at the memory pins         FF      +22.8 ps               the twiddle memory's write data
 ==============================  ======  =====================  ===============================
 
 Port budgets
@@ -285,9 +286,9 @@ Ports                          Clock         Budget (ps)  Counts from, SS, TT an
 ``pnlN_axis_*``                ``pnl_clkN``  450          the edge at the pin, because the
                                                           top has no register on that clock
                                                           (estimate)
-``bus_in``, ``bus_out``        ``core_clk``  500          409.9, 302.2 and 241.6
-``desc_*``, ``rpt_*``          ``core_clk``  380          409.9, 302.2 and 241.6
-``ring_rx_*``, ``ring_tx_*``   ``ring_clk``  4,000        234.7, 173.8 and 139.4
+``bus_in``, ``bus_out``        ``core_clk``  500          427.1, 314.6 and 251.0
+``desc_*``, ``rpt_*``          ``core_clk``  380          427.1, 314.6 and 251.0
+``ring_rx_*``, ``ring_tx_*``   ``ring_clk``  4,000        258.1, 193.8 and 157.2
 ``scan_in``, ``scan_out``      the chain's   380, 450     as the other ports of the chain's
                                              or 4,000     clock
 Resets                         none          941          the pin, to every synchronizer,
@@ -295,9 +296,11 @@ Resets                         none          941          the pin, to every sync
 ``scan_en``                    none          none         constant in each mode
 =============================  ============  ===========  =================================
 
-The bus budget counts from the mean over every ``core_clk`` port register,
-which lies about 20 ps ahead of the bus stage flops at SS and level with them
-at FF.
+The bus budget counts from the mean over every ``core_clk`` port register.
+Sign-off's port skew check puts every one of them, the bus stage flops
+included, within 21.1 ps of that mean at SS and 9.2 ps at FF, against its
+limit of 47.1 ps. The farthest is a late stage 1 flop at SS and an early
+stage 2 flop at FF.
 
 Hand-off
 --------
@@ -306,22 +309,22 @@ Hand-off
 You integrate ``tdoa_top``. The partition's views, named alike, are the ones
 that the top was built on. One SPEF serves every corner.
 
-======================  ========================================================  =========
-View                    File of ``tdoa_top``                                      Partition
-======================  ========================================================  =========
-Database and DEF        ``tdoa_top.odb``, ``tdoa_top.def``                        yes
-GDS                     ``tdoa_top.gds``, partitions merged, memories empty       yes
-LEF abstract            ``tdoa_top.lef``                                          yes
-Liberty                 ``tdoa_top_SS.lib`` (0.63 V, 100 C), ``tdoa_top_TT.lib``  yes
-                        (0.70 V, 25 C), ``tdoa_top_FF.lib`` (0.77 V, 0 C)
-Netlist                 ``tdoa_top.v``, and ``tdoa_top_pg.v`` with supplies       yes
-Routed parasitics       ``tdoa_top.spef``                                         yes
-SDC per mode and corner ``tdoa_top.func.SS.sdc`` to ``tdoa_top.shift.FF.sdc``     yes
-Pin order               ``tdoa_top_pins.csv``                                     yes
-Scan chains             ``tdoa_top_scan_chains.txt``                              yes
-Trunk plan              ``tdoa_top_trunk_plan.txt``                               no
-Manifest                ``MANIFEST``, each file's sha256 and the commit           yes
-======================  ========================================================  =========
+=========================  ========================================================  =========
+View                       File of ``tdoa_top``                                      Partition
+=========================  ========================================================  =========
+Database and DEF           ``tdoa_top.odb``, ``tdoa_top.def``                        yes
+GDS                        ``tdoa_top.gds``, partitions merged, memories empty       yes
+LEF abstract               ``tdoa_top.lef``                                          yes
+Liberty                    ``tdoa_top_SS.lib`` (0.63 V, 100 C), ``tdoa_top_TT.lib``  yes
+                           (0.70 V, 25 C), ``tdoa_top_FF.lib`` (0.77 V, 0 C)
+Netlist                    ``tdoa_top.v``, and ``tdoa_top_pg.v`` with supplies       yes
+Routed parasitics          ``tdoa_top.spef``                                         yes
+SDC per mode and corner    ``tdoa_top.func.SS.sdc`` to ``tdoa_top.shift.FF.sdc``     yes
+Pin order                  ``tdoa_top_pins.csv``                                     yes
+Scan chains                ``tdoa_top_scan_chains.txt``                              yes
+Trunk plan                 ``tdoa_top_trunk_plan.txt``                               no
+Manifest                   ``MANIFEST``, each file's sha256 and the commit           yes
+=========================  ========================================================  =========
 
 The SDC files are written from the final database in each mode and stand
 alone, with every budget's clock arrival resolved to a figure. That arrival

@@ -168,3 +168,25 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,590
      - 11,204
+   * - `Closure of the release candidate <2026-12-23-closure.rst>`_, validation run
+     - 376f356
+     - tdoa_panel
+     - SIGNOFF FAIL (record only)
+     - +123.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 27,817
+     - 5,193
+   * - `Closure of the release candidate <2026-12-23-closure.rst>`_, validation run
+     - 376f356
+     - tdoa_top
+     - SIGNOFF FAIL (record and levels only)
+     - +21.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,070
+     - 11,095

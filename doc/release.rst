@@ -1,0 +1,80 @@
+Lovebird-TDOA release 1.0
+=========================
+
+Release 1.0 is the hard block ``tdoa_top`` in ASAP7 at a 1.0625 GHz core
+clock, with its four ``tdoa_panel`` partitions and ten memories, as tagged
+``v1.0`` in this repository. The run record "Release 1.0" in ``runs/`` gives
+the sign-off run of the tagged commit and its figures, and the README gives
+the targets against the measured results.
+
+What the hand-off holds
+-----------------------
+
+``make THREADS=8 signoff`` followed by ``make THREADS=8 handoff`` writes the
+views of both levels into ``build/handoff/``. For each level you get:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Database and DEF
+     - ``LEVEL.odb``, ``LEVEL.def``
+   * - Layout
+     - ``LEVEL.gds`` (the top with the partitions merged and the memories as
+       empty cells), ``LEVEL.lef``
+   * - Timing views
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+   * - Netlists
+     - ``LEVEL.v``, and ``LEVEL_pg.v`` with supplies
+   * - Parasitics
+     - ``LEVEL.spef``
+   * - Constraints
+     - ``LEVEL.MODE.CORNER.sdc`` for the ``func`` and ``shift`` modes at SS,
+       TT and FF, written from the final database and standing alone
+   * - Pin order
+     - ``LEVEL_pins.csv``
+   * - Scan chains
+     - ``LEVEL_scan_chains.txt``
+   * - Trunk plan (top)
+     - ``tdoa_top_trunk_plan.txt``
+
+``build/handoff/MANIFEST`` lists the sha256 of every file and the commit that
+built them. The target loads each level's netlist, SPEF, Liberty and SDC in a
+fresh timing session in every mode and corner, and fails on an unmatched
+object or an unconstrained endpoint. That shows that the views load. It is not
+a second sign-off. The integration notes tell you how to place, clock, power,
+test and time the block.
+
+What was checked
+----------------
+
+- The sign-off command's whole run on both levels, in both modes, at SS and
+  FF for timing, with extracted parasitics and 5% OCV: testbench on the RTL
+  and the netlists, coverage, mutants, equivalence, crossings, timing, port
+  budgets, electrical rules, placement, routing, the power grid and static
+  drop, DRC and LVS, and the release bars (``--release``).
+- The project's own checks: floorplan and scan targets, four-state reset
+  simulation, scan shift through all 26 chains of the top and all 5 of the
+  partition with the scan enable's arrival and transition, the trunk report,
+  the pin order against the layout, flat timing across the hierarchy in both
+  modes, the static drop of both levels added, and equivalence of the top's
+  final netlist with the RTL.
+
+What was not checked, and known limits
+--------------------------------------
+
+- The memories have typical-only timing and power views, so every figure on a
+  memory path is an estimate. When characterized views arrive, time the
+  memory paths again at SS and FF and read the power again.
+- LVS traces metal and vias to the cell pins and extracts no device, because
+  the kit has no LVS deck.
+- DRC ran on samples of 10 um windows, five draws on each level's final GDS,
+  which together covered about 90% of the partition and 43% of the top.
+- Antennas are not checked, because the kit has no antenna rules.
+- Glitch power is left out, and the synchronizers are simulated without
+  metastability.
+- There is no scan compression: the 26 chains come straight to the top's
+  ports, the longest of 2,161 flops. There is no memory self-test.
+- Five mutants survive every test, each with its reason in the verification
+  plan.
