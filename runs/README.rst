@@ -190,3 +190,25 @@ memories' typical-only timing views are estimates.
      - 0
      - 50,070
      - 11,095
+   * - `Release 1.0 <2026-12-23-release.rst>`_ (3,812 s)
+     - 7eb36f9
+     - tdoa_panel
+     - SIGNOFF PASS
+     - +123.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 27,817
+     - 5,193
+   * - `Release 1.0 <2026-12-23-release.rst>`_ (3,812 s)
+     - 7eb36f9
+     - tdoa_top
+     - SIGNOFF PASS
+     - +21.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,070
+     - 11,095
