@@ -1,4 +1,4 @@
-# Database helpers shared by the placement and clock stages
+# Database helpers shared by the placement and clock stages and the layout picture
 
 # Centre of a cell in microns
 proc inst_center {inst} {
@@ -17,6 +17,32 @@ proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return $iterm
+    }
+  }
+  return NULL
+}
+
+# The cell's first signal output pin, or NULL
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The net on the cell's first signal output, or NULL
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# The cell that drives a net, or NULL for a net driven by a port or by nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
   return NULL

@@ -10,15 +10,6 @@ proc port_terminal {block port} {
   return $bterm
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc net_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -27,15 +18,6 @@ proc net_sinks {net} {
     }
   }
   return $sinks
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 
 proc squared_distance {first second} {
@@ -125,7 +107,7 @@ proc location_order {flops} {
 # The clock gate above a leaf driver, or an empty name for an ungated leaf
 proc leaf_region {leaf} {
   set inst $leaf
-  while {$inst ne ""} {
+  while {$inst ne "NULL"} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
@@ -146,9 +128,9 @@ proc leaf_order {flops} {
   foreach inst $flops {
     set net [[$inst findITerm CLK] getNet]
     set driver [net_driver $net]
-    set leaf [expr {$driver eq "" ? "port [$net getName]" : [$driver getName]}]
+    set leaf [expr {$driver eq "NULL" ? "port [$net getName]" : [$driver getName]}]
     if {![dict exists $leaf_regions $leaf]} {
-      dict set leaf_regions $leaf [expr {$driver eq "" ? "" : [leaf_region $driver]}]
+      dict set leaf_regions $leaf [expr {$driver eq "NULL" ? "" : [leaf_region $driver]}]
     }
     dict lappend leaf_members $leaf $inst
   }
@@ -232,7 +214,7 @@ proc chain_tail {block chain} {
   set net [$bterm getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![is_repeater $driver] || [llength [net_sinks $net]] + [llength [$net getBTerms]] != 1} {
+    if {$driver eq "NULL" || ![is_repeater $driver] || [llength [net_sinks $net]] + [llength [$net getBTerms]] != 1} {
       break
     }
     set tail [input_iterm $driver]
@@ -248,7 +230,7 @@ proc hop_repeaters {flops} {
     set net [[$inst findITerm SI] getNet]
     while {$net ne "NULL"} {
       set driver [net_driver $net]
-      if {$driver eq "" || ![is_repeater $driver] || [llength [net_sinks $net]] != 1} {
+      if {$driver eq "NULL" || ![is_repeater $driver] || [llength [net_sinks $net]] != 1} {
         break
       }
       lappend found $driver
@@ -315,7 +297,7 @@ proc stitch_chains {block chain_clocks clock_order} {
       $tail connect $previous
       if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [net_sinks $old_net]] == 0} {
         set driver [net_driver $old_net]
-        if {$driver ne "" && [$driver findITerm CLK] eq "NULL"} {
+        if {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL"} {
           odb::dbInst_destroy $driver
           odb::dbNet_destroy $old_net
         }

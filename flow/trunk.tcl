@@ -49,15 +49,6 @@ proc trunk_buffer {cell name pins x y} {
   return [[ord::get_db_block] findInst [get_full_name $inst]]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Sort the sinks of the root net into leaves
 set gates {}
 set partitions {}

@@ -59,24 +59,6 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
 }
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Registers and macros fed by a net, through buffers and inverters
 proc fed_sinks {net} {
   set sinks {}
