@@ -62,6 +62,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate the clocks of registers that share an enable, beside the regional gates of the RTL
+if {$level eq "tdoa_panel"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits 8
+}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
