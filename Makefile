@@ -8,7 +8,7 @@ include tools/tools.mk
 
 BUILD_ROOT ?= build
 LEVELS := tdoa_panel tdoa_top
-STAGES := floorplan pdn scan place cts route eco finish
+STAGES := floorplan pdn scan place cts route eco recover finish
 CORNERS := SS TT FF
 
 # Stage that each stage reads
@@ -19,7 +19,8 @@ PREVIOUS_place := scan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_eco := route
-PREVIOUS_finish := eco
+PREVIOUS_recover := eco
+PREVIOUS_finish := recover
 
 # Inputs of a stage beside its script
 INPUTS_finish := scripts/merge_gds.py

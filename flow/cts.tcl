@@ -14,7 +14,9 @@ add_fast_scene
 
 # Buffer the ports
 # Sign-off asks for a buffer between every switching port and the logic, and placement leaves none.
-buffer_ports -inputs -outputs
+# Inputs take a slow buffer, whose delay stands in for hold buffers behind it.
+buffer_ports -inputs -buffer_cell $input_port_buffer
+buffer_ports -outputs
 detailed_placement
 
 if {$level eq "tdoa_top"} {
@@ -22,7 +24,9 @@ if {$level eq "tdoa_top"} {
 } else {
   # Move each region enable register beside its gate
   # The register stays an ordinary leaf of the balanced tree, so only its place is set here.
+  # Gates that synthesis added for shared enables (clockgate*) stay where placement put them.
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[string match clockgate* [get_full_name $gate]]} continue
     set gate_inst [$block findInst [get_full_name $gate]]
     set path [enable_path $gate_inst]
     place_beside $gate_inst $path
@@ -62,11 +66,124 @@ stitch_by_leaf
 # Retime the ports against the built tree
 time_built_tree
 
+# Clock the registers at the ports early
+# The top times a partition's ports from its clock pin, with the insertion inside counted in full,
+# where the port budgets here count from the mean clock arrival. A register that launches an
+# output on one of the set clocks, whose slack less that mean is under the set limit, moves up its
+# tree by the set number of buffers; so does every register on those clocks that captures an
+# input, which shortens the hold window that the top sees at the pin. A register moves only while
+# its data input keeps the setup margin and its clock stays within the set share of the period of
+# the mean, as sign-off bounds the skew of port registers.
+proc clock_earlier {registers levels floors what} {
+  global setup_margin
+  set moved 0
+  dict for {name clock_pin} $registers {
+    set cell [get_property $clock_pin instance]
+    set data_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || $data_pin eq ""} continue
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    set floor [dict get $floors $clock]
+    set leaf_net [$clock_iterm getNet]
+    set before [get_property $clock_pin arrival_max_rise]
+    # Climb one buffer at a time while the arrival stays above the floor and setup holds
+    set net $leaf_net
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set upper [[input_iterm $driver] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $upper
+      set data_slack [get_property $data_pin slack_max]
+      if {[get_property $clock_pin arrival_max_rise] < $floor || ($data_slack ne "" && $data_slack < $setup_margin)} {
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        break
+      }
+      set net $upper
+    }
+    if {$net eq $leaf_net} continue
+    puts [format "cts: %s clocked %.1f ps earlier from %s" $name [expr {$before - [get_property $clock_pin arrival_max_rise]}] [$net getName]]
+    incr moved
+  }
+  puts "cts: $moved of [dict size $registers] registers $what clocked early"
+}
+
+proc register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+if {[llength $early_port_clocks] > 0} {
+  estimate_parasitics -placement
+  # Mean clock arrival at the registers of each clock, the reference of the port budgets
+  set arrival_sum {}
+  set arrival_count {}
+  foreach clock_pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    foreach clock [get_property $clock_pin clocks] {
+      set clock [get_full_name $clock]
+      dict incr arrival_count $clock
+      if {![dict exists $arrival_sum $clock]} {
+        dict set arrival_sum $clock 0.0
+      }
+      dict set arrival_sum $clock [expr {[dict get $arrival_sum $clock] + [get_property $clock_pin arrival_max_rise]}]
+    }
+  }
+
+  # No register comes earlier than the set share of the period before the mean
+  set floors {}
+  dict for {clock count} $arrival_count {
+    set period [get_property [get_clocks $clock] period]
+    dict set floors $clock [expr {[dict get $arrival_sum $clock] / $count - $early_port_skew * $period}]
+  }
+
+  # Registers of outputs whose slack, read from the pin as the top reads it, is short
+  set registers {}
+  foreach port [get_ports -filter "direction == output"] {
+    set path [find_timing_paths -to $port -path_delay max]
+    if {$path eq ""} continue
+    set clock [get_full_name [get_property $path endpoint_clock]]
+    if {$clock ni $early_port_clocks || ![dict exists $arrival_count $clock]} continue
+    set mean [expr {[dict get $arrival_sum $clock] / [dict get $arrival_count $clock]}]
+    set pin_slack [expr {[get_property $path slack] - $mean}]
+    if {$pin_slack >= $early_output_slack} continue
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    if {[get_property $start is_port]} continue
+    set clock_pin [register_clock_pin [get_property $start instance]]
+    if {$clock_pin ne ""} {
+      dict set registers [get_full_name [get_property $start instance]] $clock_pin
+      puts [format "cts: %s reads %.1f ps of slack from the pin" [get_full_name $port] $pin_slack]
+    }
+  }
+  clock_earlier $registers $early_port_levels $floors "that launch outputs"
+
+  # Registers that capture inputs
+  set registers {}
+  foreach port [get_ports -filter "direction == input"] {
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {[get_property $end is_port] || [get_property $end name] ne "D"} continue
+      if {[string match $synchronizer_first_stage [get_full_name [get_property $end instance]]]} continue
+      set clock_pin [register_clock_pin [get_property $end instance]]
+      if {$clock_pin eq ""} continue
+      set clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+      if {[llength $clocks] == 1 && [lindex $clocks 0] in $early_port_clocks} {
+        dict set registers [get_full_name [get_property $end instance]] $clock_pin
+      }
+    }
+  }
+  clock_earlier $registers $early_port_levels $floors "that capture inputs"
+}
+
 # Repair setup at SS and hold at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_hold
 detailed_placement
 check_placement -verbose
 

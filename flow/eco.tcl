@@ -21,9 +21,9 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
   set cells_before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
   if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_options
   }
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold -hold_missed_only
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt

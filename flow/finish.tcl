@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/$level.tcl
 source flow/scenes.tcl
-load_stage eco
+load_stage recover
 
 set block [ord::get_db_block]
 add_fast_scene
@@ -65,6 +65,7 @@ report_clock_skew -hold
 # The flops are counted by walking each gate's output through the tree's buffers and inverters.
 set core_flops [llength [all_registers -clock core_clk -edge_triggered]]
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  if {[string match clockgate* [get_full_name $gate]]} continue
   set nets [list [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]]
   set behind 0
   while {[llength $nets] > 0} {

@@ -96,7 +96,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 improve_placement
 check_placement -verbose

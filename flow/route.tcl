@@ -23,8 +23,8 @@ estimate_parasitics -global_routing
 report_scene_slack global_route
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repaired.rpt
 check_placement -verbose

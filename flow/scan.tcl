@@ -36,5 +36,30 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops for scan flops"
 
+# Open every clock gate that synthesis added in shift
+# Synthesis ties their test enable low; scan_en takes it over, and a tie cell left without loads goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0} {
+      if {$driver ne "NULL"} { odb::dbInst_destroy $driver }
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "scan: $opened clock gates of synthesis opened by scan_en"
+
 global_connect
 write_stage scan

@@ -10,6 +10,13 @@ proc port_terminal {block port} {
   return $bterm
 }
 
+# Centre of a port's first pin in microns
+proc port_center {block port} {
+  set box [[lindex [[port_terminal $block $port] getBPins] 0] getBBox]
+  set scale [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+}
+
 proc net_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -267,12 +274,22 @@ proc stitch_chains {block chain_clocks clock_order} {
       set flops [lrange $ordered $start [expr {$start + $length - 1}]]
       incr start $length
 
-      # Keep a synchronizer's first stage off the end of the chain
-      set last [expr {[llength $flops] - 1}]
-      while {$last > 0 && [string match $synchronizer_first_stage [[lindex $flops $last] getName]]} {
-        incr last -1
+      # End the chain on the flop nearest its output port, and never on a synchronizer's first stage
+      # The scan output is timed in func too, and a partition's output counts its clock insertion
+      # in full at the top, so the wire from the last flop to the port stays short.
+      set port_location [port_center $block "scan_out\[$chain\]"]
+      set last -1
+      set best ""
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index]
+        if {[string match $synchronizer_first_stage [$inst getName]]} continue
+        set distance [squared_distance [inst_center $inst] $port_location]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set last $index
+        }
       }
-      if {[string match $synchronizer_first_stage [[lindex $flops $last] getName]]} {
+      if {$last < 0} {
         error "scan: chain $chain holds only synchronizer first stages"
       }
       set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]

@@ -52,3 +52,11 @@ proc report_scene_slack {stage} {
     puts [format "%s: %s setup %.2f ps, hold %.2f ps" $stage $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
 }
+
+# Repair hold to the level's margin, with its delay cells free for the repair alone
+proc repair_hold {args} {
+  global hold_margin hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$args
+  set_dont_use $hold_cells
+}
