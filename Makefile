@@ -386,3 +386,61 @@ flat-timing:
 	done; \
 	[ $$status = 0 ] && echo "flat-timing: PASS" || echo "flat-timing: FAIL"; \
 	exit $$status
+
+# Power and leakage of each finished level by group and threshold flavour
+# The activity is the workload that the sign-off command simulated for the level, so run the
+# sign-off first. At the top each partition counts with its own level's reading.
+POWER_CORNERS := TT SS
+
+.PHONY: power-groups
+power-groups:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  for corner in $(POWER_CORNERS); do \
+	    echo "== $$level: power by group at $$corner"; \
+	    log=$(BUILD_ROOT)/$$level/power_groups_$$corner.log; \
+	    LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level CORNER=$$corner \
+	      ACTIVITY=$(BUILD_ROOT)/signoff/$$level/activity/activity.tcl \
+	      $(PNR) scripts/power_groups.tcl > $$log 2>&1 || status=1; \
+	    grep "^power groups: $$level" $$log; \
+	    grep -q "^power groups: done" $$log || { grep "^power groups: FAIL" $$log || tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# DRC on more windows
+# Each seed of each level is a sign-off run of the DRC alone in a folder of its own, run side by
+# side; the coverage then places every drawn window, those of the full sign-off run included.
+DRC_LEVELS ?= $(LEVELS)
+DRC_SEEDS ?= 1 2 3 4
+DRC_THREADS ?= 2
+DRC_ROOT := $(BUILD_ROOT)/signoff-drc
+
+.PHONY: drc-draws drc-coverage
+drc-draws:
+	@mkdir -p $(DRC_ROOT); \
+	for level in $(DRC_LEVELS); do \
+	  for seed in $(DRC_SEEDS); do \
+	    echo "== $$level: DRC draw with seed $$seed"; \
+	    signoff run -j $(DRC_THREADS) signoff/$$level.toml --only drc --seed $$seed \
+	      --out $(DRC_ROOT)/$$level-$$seed > $(DRC_ROOT)/$$level-$$seed.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for level in $(DRC_LEVELS); do \
+	  for seed in $(DRC_SEEDS); do \
+	    grep -H "drc  \|^SIGNOFF" $(DRC_ROOT)/$$level-$$seed.log | head -2; \
+	    grep -q "^PASS  drc" $(DRC_ROOT)/$$level-$$seed.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+drc-coverage:
+	@status=0; \
+	for level in $(DRC_LEVELS); do \
+	  echo "== $$level: DRC windows covered"; \
+	  $(PYTHON_EXE) scripts/drc_coverage.py $(BUILD_ROOT)/signoff/$$level $$(ls -d $(DRC_ROOT)/$$level-*/ 2>/dev/null) \
+	    $(if $(DRC_REQUIRE),--require $(DRC_REQUIRE)) || status=1; \
+	done; \
+	exit $$status

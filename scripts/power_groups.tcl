@@ -1,0 +1,141 @@
+# Power and leakage of a finished level by group and by threshold flavour
+#
+# Reads the level's final database and parasitics at CORNER with the switching activity
+# that the sign-off command simulated on the workload (ACTIVITY, its activity file of
+# the level). Power is summed per cell group and per flavour, and hold buffers are
+# counted apart. At the top a partition is a view without power, so its figure is the
+# partition's own reading, which this script writes at that level.
+# A missing file or an instance that reads no power fails the script.
+
+puts "power groups: written by scripts/power_groups.tcl"
+source flow/platform.tcl
+source flow/$level.tcl
+
+proc need {file} {
+  if {![file exists $file]} {
+    puts "power groups: FAIL, missing $file"
+    exit 1
+  }
+  return $file
+}
+
+set activity_file [need $::env(ACTIVITY)]
+read_db [need $build/final.odb]
+read_spef [need $build/final.spef]
+set ::clock_tree_built 1
+read_sdc [flow_sdc]
+set_propagated_clock [all_clocks]
+set_cmd_units -time ns
+
+# Apply the simulated activity: transitions per second and the share of time high
+# Only the file's table is read; a pin is named in it with dots for the hierarchy and before the pin.
+namespace eval ::so {}
+set source [open $activity_file]
+set lines 0
+while {[gets $source line] >= 0} {
+  if {[string match {set "::so::activity(*} $line]} {
+    eval $line
+    incr lines
+  }
+}
+close $source
+if {$lines == 0} {
+  puts "power groups: FAIL, no activity in $activity_file"
+  exit 1
+}
+proc apply_activity {object setter} {
+  set name [string map {\\ {} / .} [get_full_name $object]]
+  if {![info exists ::so::activity($name)]} {
+    return 0
+  }
+  lassign $::so::activity($name) per_second duty
+  {*}$setter $object -density [expr {$per_second * 1e-9}] -duty $duty
+  return 1
+}
+set annotated 0
+set pins 0
+foreach pin [get_pins -hierarchical *] {
+  incr pins
+  incr annotated [apply_activity $pin {set_power_activity -pins}]
+}
+foreach port [get_ports *] {
+  if {[get_property $port direction] eq "input"} {
+    incr pins
+    incr annotated [apply_activity $port {set_power_activity -input_ports}]
+  }
+}
+puts "power groups: $level at $corner, $lines activities read, $annotated of $pins pins and input ports annotated"
+
+report_power -corner [lindex [sta::scenes] 0]
+
+# Sum each instance into its group and flavour
+# Hold buffers are the cells that the hold repair named hold*.
+set block [ord::get_db_block]
+set scene [sta::cmd_scene]
+array set total {}
+array set count {}
+proc add {key values} {
+  global total count
+  lassign $values internal switching leakage sum
+  foreach {suffix value} [list internal $internal switching $switching leakage $leakage total $sum] {
+    if {![info exists total($key,$suffix)]} { set total($key,$suffix) 0.0 }
+    set total($key,$suffix) [expr {$total($key,$suffix) + $value}]
+  }
+  if {![info exists count($key)]} { set count($key) 0 }
+  incr count($key)
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] 1 }
+}
+
+set failed 0
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+  set values [sta::instance_power $inst $scene]
+  if {[llength $values] != 4} {
+    puts "power groups: FAIL, no power for $name ($master)"
+    incr failed
+    continue
+  }
+  set odb_inst [$block findInst $name]
+  set odb_master [$odb_inst getMaster]
+  if {[$odb_master isBlock]} {
+    set group [expr {$master in $memory_masters ? "memories" : "partitions"}]
+    set flavour macro
+  } else {
+    regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
+    set on_clock 0
+    foreach iterm [$odb_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+        set on_clock 1
+      }
+    }
+    if {[string match ICG* $master] || $on_clock} {
+      set group "clock network"
+    } elseif {[$odb_master findMTerm CLK] ne "NULL"} {
+      set group registers
+    } elseif {[string match hold* $name]} {
+      set group "hold buffers"
+    } else {
+      set group combinational
+    }
+  }
+  add "group:$group" $values
+  add "flavour:$flavour" $values
+  add all $values
+}
+if {$failed > 0} {
+  puts "power groups: FAIL, $failed instances without power"
+  exit 1
+}
+
+foreach key [lsort [array names count]] {
+  puts [format "power groups: %s %s %s cells %d internal %.4f mW switching %.4f mW leakage %.5f mW total %.4f mW" \
+    $level $corner $key $count($key) [expr {1e3 * $total($key,internal)}] [expr {1e3 * $total($key,switching)}] \
+    [expr {1e3 * $total($key,leakage)}] [expr {1e3 * $total($key,total)}]]
+}
+puts "power groups: done"
