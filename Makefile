@@ -444,3 +444,17 @@ drc-coverage:
 	    $(if $(DRC_REQUIRE),--require $(DRC_REQUIRE)) || status=1; \
 	done; \
 	exit $$status
+
+# What sets the hold need of each class of hold buffers, and the trunk leaf pairs of the top's
+# functional class
+.PHONY: hold-causes
+hold-causes:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level: hold causes"; \
+	  log=$(BUILD_ROOT)/$$level/hold_causes.log; \
+	  LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level $(PNR) scripts/hold_causes.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^hold causes: .*endpoints, /,$$p' $$log | grep -v "^hold causes: done"; \
+	  grep -q "^hold causes: done" $$log || { grep "^hold causes: FAIL" $$log || tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status

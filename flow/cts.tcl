@@ -67,13 +67,8 @@ stitch_by_leaf
 time_built_tree
 
 # Clock the registers at the ports early
-# The top times a partition's ports from its clock pin, with the insertion inside counted in full,
-# where the port budgets here count from the mean clock arrival. A register that launches an
-# output on one of the set clocks, whose slack less that mean is under the set limit, moves up its
-# tree by the set number of buffers; so does every register on those clocks that captures an
-# input, which shortens the hold window that the top sees at the pin. A register moves only while
-# its data input keeps the setup margin and its clock stays within the set share of the period of
-# the mean, as sign-off bounds the skew of port registers.
+# The top reads a partition's port paths from the pin with the insertion inside in full, and the
+# gated tree's insertion is deeper than the port budgets at the top allow for.
 proc clock_earlier {registers levels floors what} {
   global setup_margin
   set moved 0
@@ -87,7 +82,7 @@ proc clock_earlier {registers levels floors what} {
     set floor [dict get $floors $clock]
     set leaf_net [$clock_iterm getNet]
     set before [get_property $clock_pin arrival_max_rise]
-    # Climb one buffer at a time while the arrival stays above the floor and setup holds
+    # Climb one buffer at a time while setup and the skew bound of port registers hold
     set net $leaf_net
     for {set level 0} {$level < $levels} {incr level} {
       set driver [net_driver $net]
@@ -121,7 +116,7 @@ proc register_clock_pin {cell} {
 
 if {[llength $early_port_clocks] > 0} {
   estimate_parasitics -placement
-  # Mean clock arrival at the registers of each clock, the reference of the port budgets
+  # Average the clock arrival at the registers of each clock
   set arrival_sum {}
   set arrival_count {}
   foreach clock_pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
@@ -135,14 +130,14 @@ if {[llength $early_port_clocks] > 0} {
     }
   }
 
-  # No register comes earlier than the set share of the period before the mean
+  # Bound the move to a share of the period before the mean
   set floors {}
   dict for {clock count} $arrival_count {
     set period [get_property [get_clocks $clock] period]
     dict set floors $clock [expr {[dict get $arrival_sum $clock] / $count - $early_port_skew * $period}]
   }
 
-  # Registers of outputs whose slack, read from the pin as the top reads it, is short
+  # Collect the registers of outputs with short slack from the pin
   set registers {}
   foreach port [get_ports -filter "direction == output"] {
     set path [find_timing_paths -to $port -path_delay max]
@@ -162,7 +157,7 @@ if {[llength $early_port_clocks] > 0} {
   }
   clock_earlier $registers $early_port_levels $floors "that launch outputs"
 
-  # Registers that capture inputs
+  # Collect the registers that capture inputs
   set registers {}
   foreach port [get_ports -filter "direction == input"] {
     foreach end [get_fanout -from $port -endpoints_only] {

@@ -1,11 +1,4 @@
-# Threshold recovery on the routed design
-#
-# Cells move to a higher threshold voltage where setup has room for it. The flavours of a cell
-# share one footprint and pin layout, so the wires stay as routed. Clock network cells keep
-# their flavour, since the clock's insertion and the bus stages' latency are balanced as built.
-# Each pass takes the cells whose worst setup slack is at least its step above the margin,
-# times them all together, and takes back the cells of every path that then misses setup or
-# hold, until both are met.
+# Threshold recovery
 
 source flow/platform.tcl
 source flow/$level.tcl
@@ -18,6 +11,7 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 add_fast_scene
 
 # Time with the wires of the route
+# The flavours of a cell share one footprint and pin layout, so the routed wires stay as they are.
 read_spef $build/eco.spef
 time_built_tree
 report_scene_slack recover_before
@@ -27,7 +21,7 @@ set setup_floor [expr {min($recover_setup_margin, $setup_before)}]
 set hold_floor [expr {min($hold_margin, $hold_before)}]
 puts [format "recover: setup kept at %.2f ps or more, hold at %.2f ps or more" $setup_floor $hold_floor]
 
-# Count the cells by flavour
+# Count cells by flavour
 proc flavour_census {tag} {
   global block
   array set count {R 0 L 0 SL 0}
@@ -45,7 +39,8 @@ proc flavour_census {tag} {
 }
 flavour_census before
 
-# The clock network: cells that drive a clock net, and clock gates
+# Keep the clock network as built
+# The insertion and the bus stages' latency were balanced with these cells.
 set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -56,10 +51,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Cells on the port paths of a partition keep their flavour
-# The top times a partition's port paths again from the pin, where the partition's clock
-# insertion counts in full, so the slack that the partition's own budgets show there is not
-# slack at the top.
+# Keep the flavour of a partition's port paths
+# The top reads these paths from the pin with the partition's clock insertion in full, so their
+# slack here overstates what the top has.
 set port_cells {}
 if {$recover_keep_port_paths} {
   set outputs [get_ports -filter "direction == output"]
@@ -70,7 +64,7 @@ if {$recover_keep_port_paths} {
   puts "recover: [dict size $port_cells] cells on port paths keep their flavour"
 }
 
-# Candidates: standard cells of a lower flavour outside the clock network and not kept as they are
+# Collect the cells of a lower flavour
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -82,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 puts "recover: [llength $candidates] cells of a lower flavour outside the clock network"
 
-# The worst setup slack through a cell, from its output pins and, for a register, its data pins
+# Worst setup slack through a cell
 proc cell_slack {inst} {
   set slack 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -108,7 +102,8 @@ proc swap_flavour {inst flavour} {
   return 1
 }
 
-# Take back the swaps of this pass on every path that misses, until none does
+# Take back the swaps on and beside each missing path
+# A missing path with no swap of the pass near it takes the whole pass back.
 proc take_back {swapped} {
   global setup_floor hold_floor block
   set taken 0
@@ -162,7 +157,6 @@ proc take_back {swapped} {
         }
       }
       if {$found == 0} {
-        # No swap of this pass lies on or beside a missing path: take back the whole pass
         puts "recover: [llength $paths] paths miss [expr {$check eq "max" ? "setup" : "hold"}] with no swap of this pass on or beside them, the pass is taken back"
         dict for {name swap} $swapped {
           lassign $swap inst master
@@ -179,7 +173,7 @@ proc take_back {swapped} {
   return [list $taken $swapped]
 }
 
-# Passes: to RVT by falling steps of slack, then what stays SLVT to LVT
+# Swap to RVT by falling steps of slack, then SLVT to LVT
 # A pass that adds slew or load violations is taken back whole.
 set slew_before [sta::max_slew_violation_count]
 set load_before [sta::max_capacitance_violation_count]

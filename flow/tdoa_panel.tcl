@@ -32,36 +32,33 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 
-# Registers at the ports of these clocks move up their tree by this many buffers after the tree:
-# those that capture inputs, and those that launch outputs with under this much slack read from
-# the pin. Only pnl_clk's ports leave the top by its own ports; core_clk's meet the top's tree.
-# The top's wire and buffers from the pin to its own port take about 40 ps of the slack, and its
-# setup margin most of the rest.
+# Port registers of pnl_clk move up their tree after it is built
+# Only pnl_clk's ports reach ports of the top. An output moves with under 80 ps of slack read from
+# the pin, as the top's wires and its setup margin take about that, and sign-off bounds the skew
+# of port registers to 5% of the period.
 set early_port_clocks {pnl_clk}
 set early_port_levels 2
 set early_output_slack 80
-# Sign-off holds port registers within 5% of the period of the mean clock arrival.
 set early_port_skew 0.04
 
 # Timing repair
-# The hold margin covers the hold that sign-off reads below the flow's own extraction of this level,
-# as measured in the constraints guide, section "Hold margin".
 set setup_margin 10
 # Setup repair changes only the cells of paths that miss. Sizing every cell together, the
 # repair's default before detailed routing, turned 4,802 cells that met timing to a lower
 # threshold after the tree, where 16 endpoints missed by 6.9 ps at most.
 set setup_repair_options {-few_cells}
+# Hold keeps a margin over the constraints for what sign-off's extraction reads lower, measured in
+# the constraints guide, section "Hold margin".
 set hold_margin 2
-# Buffer of the input ports
+# Input ports take a slow buffer, whose delay stands in for hold buffers
 set input_port_buffer BUFx2_ASAP7_75t_R
 # Delay cells that hold repair may take beside buffers
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Threshold recovery after routing
-# Setup at SS keeps this much in hand for what sign-off's extraction reads differently, and cells
-# move in passes, those with the most slack first.
+# Setup at SS keeps 15 ps for what sign-off's extraction reads lower, and cells move in passes by
+# falling slack.
 set recover_setup_margin 15
 set recover_steps {150 100 70 50 35 25 18 12 6 0}
-# Cells on port paths keep their flavour: the top reads these paths from the pin, with the
-# partition's clock insertion in full, so the partition's own budgets overstate their slack.
+# Cells on port paths keep their flavour, since the top reads them from the pin.
 set recover_keep_port_paths 1

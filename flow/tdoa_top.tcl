@@ -62,22 +62,22 @@ set panel_insertion_plan 150.0
 set early_port_clocks {}
 
 # Timing repair
-# The hold margin covers the hold that sign-off reads below the flow's own extraction of this level,
-# as measured in the constraints guide, section "Hold margin".
 set setup_margin 10
 # Setup repair sizes every cell together. Changing only the cells of failing paths
 # (-few_cells) left the top 110 ps short after the tree and 40 ps short at global route,
 # so the top takes the full repair and gives the threshold back after routing.
 set setup_repair_options {}
+# Hold keeps a margin over the constraints for what sign-off's extraction reads lower, measured in
+# the constraints guide, section "Hold margin".
 set hold_margin 4
-# Buffer of the input ports
+# Input ports take a slow buffer, whose delay stands in for hold buffers
 set input_port_buffer BUFx2_ASAP7_75t_R
 # Delay cells that hold repair may take beside buffers
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Threshold recovery after routing
-# Setup at SS keeps this much in hand for what sign-off's extraction reads differently, and cells
-# move in passes, those with the most slack first.
+# Setup at SS keeps 15 ps for what sign-off's extraction reads lower, and cells move in passes by
+# falling slack.
 set recover_setup_margin 15
 set recover_steps {150 100 70 50 35 25 18 12 6 0}
 # The top's port paths are signed off with the top's own budgets, so they are recovered too.

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Estimate how much of a level the sign-off DRC windows have covered.
-
-The sign-off command runs its deck on a sample of square windows of the die and
-reports how many it drew, not which. Each drawn window is kept as a clipped GDS
-(drc/window<N>.gds in the run's folder). This script places every window on the
-die's grid by the median centre of its shapes, and counts the distinct grid
-positions over all the runs given, which may hold the same level drawn with
-different seeds.
-
-The result is an estimate: a window whose shapes crowd to one side can land on a
-neighbouring position. A run folder without window files or without the count
-in its report, a window without shapes, and a grid that does not give the count
-that the report names all fail the script.
-
-Usage: drc_coverage.py [--window UM] [--require PERCENT] RUN_FOLDER...
-Runs with klayout's Python module ($PYTHON_EXE).
-"""
+"""DRC windows covered"""
 
 import argparse
 import json
@@ -52,6 +36,8 @@ def drawn_counts(run):
 
 
 def window_position(path, window, columns, rows):
+    # Place a window by the median centre of its shapes; one whose shapes crowd to a side
+    # can land on its neighbour, so the count is an estimate
     layout = kdb.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -72,7 +58,9 @@ def window_position(path, window, columns, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Place the sign-off DRC's drawn windows of one level by the median of their "
+                    "shapes and count the distinct windows over all the runs given.")
     parser.add_argument("--window", type=float, default=10.0, help="window side in um (10)")
     parser.add_argument("--require", type=float, default=None,
                         help="fail unless the union covers this percentage of the windows")

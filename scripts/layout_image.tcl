@@ -123,12 +123,16 @@ puts "layout image: $macros macros"
 # Find each clock gate's region from the registers behind it
 # A region takes the name of its gate's instance, so that u_fit_gate gives fit and
 # g_capture_gate[2] gives capture 2.
+# Gates that synthesis added for shared enables (clockgate*) form no region.
 set region_of {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set name [plain_name $inst]
+  if {[string match clockgate* $name]} {
+    continue
+  }
   if {![regexp {(?:^|\.)[gu]_(\w+?)_gate(?:\[(\d+)\])?\.} $name -> region index]} {
     set region [lindex [split $name .] 0]
   } elseif {$index ne ""} {

@@ -1,11 +1,4 @@
-# Power and leakage of a finished level by group and by threshold flavour
-#
-# Reads the level's final database and parasitics at CORNER with the switching activity
-# that the sign-off command simulated on the workload (ACTIVITY, its activity file of
-# the level). Power is summed per cell group and per flavour, and hold buffers are
-# counted apart. At the top a partition is a view without power, so its figure is the
-# partition's own reading, which this script writes at that level.
-# A missing file or an instance that reads no power fails the script.
+# Power by group and flavour
 
 puts "power groups: written by scripts/power_groups.tcl"
 source flow/platform.tcl
@@ -27,8 +20,9 @@ read_sdc [flow_sdc]
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns
 
-# Apply the simulated activity: transitions per second and the share of time high
-# Only the file's table is read; a pin is named in it with dots for the hierarchy and before the pin.
+# Apply the workload's activity
+# The file names a pin with dots for the hierarchy and before the pin, and gives transitions per
+# second and the share of time high. Only its table is read.
 namespace eval ::so {}
 set source [open $activity_file]
 set lines 0
@@ -68,8 +62,8 @@ puts "power groups: $level at $corner, $lines activities read, $annotated of $pi
 
 report_power -corner [lindex [sta::scenes] 0]
 
-# Sum each instance into its group and flavour
-# Hold buffers are the cells that the hold repair named hold*.
+# Sum each cell into its group and flavour
+# At the top a partition is a view without power, so its figure is the partition's own reading.
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 array set total {}
