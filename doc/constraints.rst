@@ -155,3 +155,52 @@ No clock groups and no full false paths are used. The partition has no path
 between ``core_clk`` and ``ring_clk``, and the top has no path between a
 ``pnl_clkN`` and another clock outside the partitions, so these pairs have no
 exception.
+
+Hold margin
+-----------
+
+The 10 ps hold uncertainty of the constraints is the specification's margin,
+and sign-off reads it in full. The repair stages of the flow keep a further
+``hold_margin`` in hand (``flow/tdoa_panel.tcl``, ``flow/tdoa_top.tcl``),
+which covers only what the flow's own reading can miss: sign-off extracts the
+routed wires again and reads hold a little lower, and a partition timed flat
+inside the top could read lower than alone. Both gaps were measured on this
+design rather than taken from another block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (worst hold at FF, ps)
+     - Partition, 1.0
+     - Top, 1.0
+     - Partition, 1.1
+     - Top, 1.1
+   * - Flow, after the ECO, own extraction
+     - +10.1
+     - +10.2
+     - +8.2
+     - +4.9
+   * - Sign-off
+     - +9.8
+     - +7.8
+     - +6.0
+     - see below
+   * - Gap, flow less sign-off
+     - 0.3
+     - 2.4
+     - 2.2
+     - see below
+   * - Flat timing (``make flat-timing``), hold of the level's clocks
+     - +10.1 (pnl_clk)
+     - +10.1 (core_clk)
+     - +8.4 (pnl_clk)
+     - +4.9 (core_clk)
+
+Flat timing reads no lower than the levels alone on this design, so the
+margin needs to cover only the extraction gap. From the 1.0 figures the
+partition keeps 2 ps and the top 4 ps, the gap rounded up with about 1.5 ps
+for the next layout. In 1.1 the partition's gap grew to 2.2 ps, 0.2 ps over
+its margin, so the next change of the partition's layout should keep 3 ps.
+The 1.0 figures come from ``make signoff`` at commit 7eb36f9, the 1.1 figures
+from the validation sign-off of the 1.1 layout, which the release run rebuilt
+to the same GDS.
