@@ -96,9 +96,10 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Hold repair's delay cells (HB*) count as buffers on the data side
 proc is_repeater {inst} {
   set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match INV* $name]}]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
 proc is_register {inst} {
