@@ -9,9 +9,14 @@ one supply pair. You place it as a black box with its LEF and time it with its
 Liberty views. Ports and registers are given in the Lovebird-TDOA interface
 guide, and the floorplan and clock trunk in the floorplan guide.
 
-Every measured figure here comes from the layout of the validation run of
-commit 376f356 (run record "Closure of the release candidate"), which the
-release build repeats. Where sign-off and the trunk report give no figure, it
+Release 1.0 (commit 7eb36f9) is the signed-off release, and release 1.1 is not
+signed off (see the release note). The power and supply current, the static
+drop and the bus stages' clock arrival are given for release 1.1 (commit dcd70dc, run record "Release 1.1"). Every
+other measured figure here comes from the layout of release 1.0, read in the
+validation run of commit 376f356 (run record "Closure of the release
+candidate"), and was not read again on the 1.1 layout: the pin transitions,
+the memory path margins and the reference arrivals of the port budgets may
+differ by a few ps in 1.1, whose hand-off SDC files hold its own arrivals. Where sign-off and the trunk report give no figure, it
 was read from that layout by a flat timing reading of both levels' routed
 netlists and parasitics, with the 5% derate of the constraints, and the text
 says so. A figure marked (estimate) rests on the memories' typical-only
@@ -62,68 +67,20 @@ Pin                           Transition at SS (ps)  Transition at FF (ps)
 ``bus_out`` in the neighbouring blocks to the arrivals below. The 595 ps
 insertion limit alone is not enough, because the setup and hold margins
 across the bus follow from the real arrival at these flops. The table gives
-the arrival from the ``core_clk`` pin at every flop of each stage, read flat.
-Nominal is without derate, and early and late carry the 5% derate.
+the arrival from the ``core_clk`` pin at every flop of each stage, read flat
+with the 5% late derate by the trunk plan (``runs/trunk_plan.txt``) of release
+1.1. Release 1.0 read 451.8 to 477.0 ps at SS and 255.7 to 269.3 ps at FF over
+both stages, so 1.1 stays within 10 ps of that range, although stage 2 now
+arrives about 21 ps later than in 1.0 at SS.
 
-======  ==================  ==============  ==============  ==============
-Corner  Stage               Nominal (ps)    Early (ps)      Late (ps)
-======  ==================  ==============  ==============  ==============
-SS      1, from ``bus_in``  450.1 to 454.3  410.4 to 414.3  472.6 to 477.0
-SS      2, to ``bus_out``   430.3 to 434.8  392.6 to 396.4  451.8 to 456.6
-FF      1, from ``bus_in``  252.8 to 256.5  232.6 to 235.8  265.4 to 269.3
-FF      2, to ``bus_out``   243.5 to 248.1  224.0 to 227.9  255.7 to 260.6
-======  ==================  ==============  ==============  ==============
-
-The trunk report of the same layout reads 451.8 to 477.0 ps for the bus leaf
-at SS with the late derate, and 435.3 to 481.3 ps over every ``core_clk``
-sink.
-
-In scan shift every clock runs at 100 MHz (10,000 ps) with ``scan_en`` at 1,
-which also opens every clock gate through its test enable. No chain crosses
-clocks, so the tester may run the clocks with any phase.
-
-Resets
-------
-
-``core_rst_n``, ``pnl_rst_n0`` to ``pnl_rst_n3`` and ``ring_rst_n`` are
-asynchronous and active low. Each is taken into every domain that it reaches
-through a two-stage synchronizer, for assertion and release alike. Hold each
-reset low for at least 100 ns (Lovebird-TDOA interface, section Clocks and
-resets). That covers ten ``ring_clk`` cycles, enough for two synchronizer
-edges, the region enable register, two edges of every gated region and the
-slowest handshake between domains. The constraints bound each reset pin to
-one ``core_clk`` period with no hold check, so your reset drivers need no
-timing relation to any clock.
-
-The resets may be asserted and released at any time and in any order. At
-start-up you normally release them together. The twiddle table then loads, and
-``desc_tready`` rises within 2,000 core cycles of the release of
-``core_rst_n``. Other orders do the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - ``core_rst_n`` released before a panel's reset
-     - The core loads its twiddles and accepts descriptors, while the panel
-       keeps ``pnlN_axis_tready`` low. If the panel's reset is asserted during
-       an occasion, its report carries the ``reset`` flag, so release every
-       panel before you send the first descriptor.
-   * - A panel's reset released before ``core_rst_n``
-     - The panel's stream is ready and its beats are discarded, because the
-       core reset holds the panel's FIFO write side and its picker disarmed.
-   * - ``ring_rst_n`` released before or after the others
-     - ``ring_tx_frame`` is low while the ring is in reset. A ring read of a
-       core register returns its reset value while the core is in reset.
-       ``CONTROL`` and ``TIMEOUT`` keep their values through a ring reset and
-       are cleared by ``core_rst_n``.
-   * - ``core_rst_n`` during an occasion
-     - The occasion is abandoned with no report, and the kept calibration
-       terms are lost, so you must calibrate again.
-   * - ``pnl_rst_nN`` during an occasion
-     - The occasion completes and panel n's report carries the ``reset``
-       flag. The other panels are not affected.
+======  ==================  ================  ================
+Corner  Stage               Release 1.1 (ps)  Release 1.0 (ps)
+======  ==================  ================  ================
+SS      1, from ``bus_in``  474.7 to 479.7    472.6 to 477.0
+SS      2, to ``bus_out``   473.1 to 479.0    451.8 to 456.6
+FF      1, from ``bus_in``  266.8 to 270.7    265.4 to 269.3
+FF      2, to ``bus_out``   264.7 to 269.8    255.7 to 260.6
+======  ==================  ================  ================
 
 The bus stages have no reset. They pass ``bus_in`` to ``bus_out`` in every
 cycle, during any reset too, once ``core_clk`` has given two edges.
@@ -131,9 +88,10 @@ cycle, during any reset too, once ``core_clk`` has given two edges.
 Power
 -----
 
-Sign-off read 124.4 mW (estimate) for the block on the workload run at TT
-(0.70 V, 25 C), which is 177.7 mA (estimate) into ``VDD`` and out of ``VSS``.
-That figure counts each partition at the 13.82 mW of its own run and each
+Sign-off read 112.1 mW (estimate) for the block on the workload run at TT
+(0.70 V, 25 C) in release 1.1, which is 160.1 mA (estimate) into ``VDD`` and
+out of ``VSS``; release 1.0 read 124.4 mW and 177.7 mA. That figure counts
+each partition at the 10.94 mW of its own run (13.82 mW in 1.0) and each
 memory at what its view and its stated power give. It is an average over the
 26.4 us workload, from activity without cell delays, so glitches are left out.
 No peak current or dynamic drop was analysed.
@@ -157,15 +115,17 @@ figures.
 ===========================  =================================  =======  =======  =====
 Analysis                     Feeds and load                     ``VDD``  ``VSS``  Limit
 ===========================  =================================  =======  =======  =====
-Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.28%    2.25%
-Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.15%    0.16%    0.75%
-Both levels added                                               1.72%    1.45%    3%
+Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.29%    2.25%
+Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.12%    0.12%    0.75%
+Both levels added                                               1.69%    1.41%    3%
 Power grid stage of the top  35 um checkerboard, memories at    1.50%    1.34%    2.25%
                              their stated power, 54 mW per
                              partition, 0.63 V, no cells
 ===========================  =================================  =======  =======  =====
 
-Every figure of the top, and so the sums, is an estimate.
+The sign-off figures are those of release 1.1; the power grid stage's row is
+that of release 1.0, whose grid 1.1 keeps. Every figure of the top, and so
+the sums, is an estimate.
 
 The worst node of the routed top lies at the twiddle memory, 11 mV on ``VDD``.
 

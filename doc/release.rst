@@ -1,11 +1,43 @@
-Lovebird-TDOA release 1.0
-=========================
+Lovebird-TDOA releases
+======================
 
-Release 1.0 is the hard block ``tdoa_top`` in ASAP7 at a 1.0625 GHz core
-clock, with its four ``tdoa_panel`` partitions and ten memories, as tagged
-``v1.0`` in this repository. The run record "Release 1.0" in ``runs/`` gives
-the sign-off run of the tagged commit and its figures, and the README gives
-the targets against the measured results.
+Lovebird-TDOA is the hard block ``tdoa_top`` in ASAP7 at a 1.0625 GHz core
+clock, with its four ``tdoa_panel`` partitions and ten memories. Each release
+names its commit, and its run record in ``runs/`` gives the sign-off run of
+that commit and its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+     - What it changes
+   * - 1.1
+     - dcd70dc
+     - "Release 1.1"
+     - Not signed off. Same RTL and constraints as 1.0, with clock gates in
+       the partition, hold margins measured per level and threshold
+       recovery after routing: top power 124.4 to 112.1 mW, partition 13.8
+       to 10.9 mW. The sign-off command passed both levels, but the pin
+       order no longer matches 1.0's and flat timing misses setup inside
+       the partitions; ``signoff/pending`` lists these and the missed
+       release targets.
+   * - 1.0
+     - 7eb36f9
+     - "Release 1.0"
+     - First release.
+
+Release 1.1 and the hand-off
+----------------------------
+
+Do not integrate release 1.1. Its pins are no longer where the 1.0 pin tables
+put them, so ``make handoff`` stops on the pin order, and flat timing across
+the hierarchy misses setup at SS inside the partitions. The bus stages' clock
+latency of 1.1 stays within 10 ps of 1.0's range at each corner (SS 473.1 to
+479.7 ps, FF 264.7 to 270.7 ps), and its power is 112.1 mW (160.1 mA per
+rail at 0.70 V). Integrate release 1.0, whose views the rest of this note
+describes.
 
 What the hand-off holds
 -----------------------
@@ -69,12 +101,14 @@ What was not checked, and known limits
   memory paths again at SS and FF and read the power again.
 - LVS traces metal and vias to the cell pins and extracts no device, because
   the kit has no LVS deck.
-- DRC ran on samples of 10 um windows, five draws on each level's final GDS,
-  which together covered about 90% of the partition and 43% of the top.
+- DRC ran on samples of 10 um windows. For 1.1 see the run record for the
+  draws and the share of each level's windows that they covered.
 - Antennas are not checked, because the kit has no antenna rules.
 - Glitch power is left out, and the synchronizers are simulated without
   metastability.
 - There is no scan compression: the 26 chains come straight to the top's
   ports, the longest of 2,161 flops. There is no memory self-test.
+- Release 1.1 meets sign-off at the top with +5.3 ps of setup at SS, under the
+  release's own target of +10 ps, on a long bus crossing.
 - Five mutants survive every test, each with its reason in the verification
   plan.

@@ -212,3 +212,47 @@ memories' typical-only timing views are estimates.
      - 0
      - 50,070
      - 11,095
+   * - `Release 1.1 <2026-12-23-release-1.1.rst>`_, validation run
+     - 81727fb
+     - tdoa_panel
+     - SIGNOFF PASS (record written, not compared)
+     - +19.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 25,684
+     - 4,989
+   * - `Release 1.1 <2026-12-23-release-1.1.rst>`_, validation run
+     - 81727fb
+     - tdoa_top
+     - SIGNOFF FAIL (levels only: the partition's run had not finished)
+     - +5.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 50,144
+     - 10,838
+   * - `Release 1.1 <2026-12-23-release-1.1.rst>`_
+     - dcd70dc
+     - tdoa_panel
+     - SIGNOFF PASS
+     - +19.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 25,684
+     - 4,989
+   * - `Release 1.1 <2026-12-23-release-1.1.rst>`_
+     - dcd70dc
+     - tdoa_top
+     - SIGNOFF PASS; make signoff FAIL in three project checks (4,817 s)
+     - +5.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 50,144
+     - 10,838
