@@ -4,7 +4,9 @@
 # Outline frozen at RTL freeze, derived in the floorplan guide
 set die_width 96.336
 set die_height 93.420
-set core_utilization 0.58
+# The outline was sized for 58%; the clock gates of synthesis took out the hold multiplexers, and
+# the frozen outline now holds 56%.
+set core_utilization 0.56
 set core_margin 1.08
 set south_ports {axis_* pnl_clk pnl_rst_n}
 set pin_layers {M4 M5}
