@@ -41,106 +41,17 @@ set report [expr {[info exists ::env(HOLD_CAUSES_REPORT)] ? $::env(HOLD_CAUSES_R
 
 set block [ord::get_db_block]
 
-# Tell the cells apart by their masters
-# Every macro that is not a memory is a partition, and a cell with a CLK pin is a register or a gate.
-proc cell_kind {inst} {
-  global memory_masters kind_of
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![info exists kind_of($name)]} {
-    set library_cell [lindex [get_lib_cells -quiet */$name] 0]
-    if {[$master isBlock]} {
-      set kind_of($name) [expr {$name in $memory_masters ? "memory" : "partition"}]
-    } elseif {[string match ICG* $name]} {
-      set kind_of($name) gate
-    } elseif {[$master findMTerm CLK] ne "NULL"} {
-      set kind_of($name) register
-    } elseif {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
-      set kind_of($name) repeater
-    } else {
-      set kind_of($name) logic
-    }
-  }
-  return $kind_of($name)
-}
-
-proc output_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-proc pin_name {iterm} {
-  return [get_full_name [sta::db_to_sta_pin $iterm]]
-}
-
-proc is_hold_buffer {name} {
-  return [regexp {(^|/)hold[0-9]+$} $name]
-}
+source scripts/hold_classes.tcl
 
 # Find the hold buffers
-set hold_buffers {}
-foreach inst [$block getInsts] {
-  if {[is_hold_buffer [$inst getName]]} {
-    if {[cell_kind $inst] ne "repeater"} {
-      fail "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
-    }
-    lappend hold_buffers $inst
-  }
-}
+set hold_buffers [find_hold_buffers $block]
 if {[llength $hold_buffers] == 0} {
   fail "no hold buffers in $build/final.odb"
 }
 puts "hold causes: [llength $hold_buffers] hold buffers in final.odb"
 
-# Walk each buffer's fanout to the endpoints it serves
-# The walk is that of the hold buffer count: it passes cells without a clock, and stops at
-# registers, gates, memories, partitions and output ports.
-set endpoints {}
-foreach buffer $hold_buffers {
-  set served {}
-  set nets [output_nets $buffer]
-  set seen {}
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        set port [get_ports [list [$bterm getName]]]
-        dict set served [get_full_name $port] 1
-        set endpoint_port([get_full_name $port]) $port
-        set endpoint_bterm([get_full_name $port]) $bterm
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[cell_kind $inst] in {repeater logic}} {
-        lappend nets {*}[output_nets $inst]
-      } else {
-        dict set served [pin_name $iterm] 1
-        set endpoint_iterm([pin_name $iterm]) $iterm
-      }
-    }
-  }
-  if {[dict size $served] == 0} {
-    fail "[$buffer getName] serves no endpoint"
-  }
-  set buffer_endpoints([$buffer getName]) [dict keys $served]
-  foreach endpoint [dict keys $served] {
-    dict set endpoints $endpoint 1
-  }
-}
+# Walk each buffer's fanout to the endpoints it serves, as the hold buffer count does
+set endpoints [serve_endpoints $hold_buffers]
 set endpoint_names [dict keys $endpoints]
 puts "hold causes: [llength $endpoint_names] endpoints served"
 
@@ -249,35 +160,7 @@ if {[llength $plain] > 0} {
   puts "hold causes: [llength $plain] worst paths pass no hold buffer, [expr {[llength $plain] - $untimed}] of them replaced by the worst path through one, $untimed with none timed"
 }
 
-# Trace a net back through repeaters to what drives it
-proc driver_of {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return port
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return none
-    }
-    set inst [$driver getInst]
-    set kind [cell_kind $inst]
-    if {$kind ne "repeater"} {
-      return $kind
-    }
-    set net [[input_iterm $inst] getNet]
-  }
-  return none
-}
-
 # Classify every endpoint as the hold buffer count does, by its worst path
-set scan_output scan_out
 set classes {port scan functional}
 set partition_masters {}
 foreach inst [$block getInsts] {
@@ -292,41 +175,7 @@ if {[llength $partition_masters] > 0} {
 foreach endpoint $endpoint_names {
   set start $worst_start($endpoint)
   set from_port [expr {[$start is_top_level_port] && [get_property $start direction] eq "input"}]
-  if {[info exists endpoint_iterm($endpoint)]} {
-    set iterm $endpoint_iterm($endpoint)
-    set kind [cell_kind [$iterm getInst]]
-    set pin [[$iterm getMTerm] getName]
-    set source [driver_of [$iterm getNet]]
-  } else {
-    set kind port
-    regsub {\[[0-9]+\]$} $endpoint {} pin
-    set source [driver_of [$endpoint_bterm($endpoint) getNet]]
-  }
-  if {$kind eq "partition"} {
-    set class partition
-    regsub {\[[0-9]+\]$} $pin {} bus
-    set detail "pin $bus"
-  } elseif {$kind eq "register" && $pin eq "SI"} {
-    set class scan
-    set detail [expr {$source eq "port" ? "input port to SI" : "$source to SI"}]
-  } elseif {$kind eq "port" && [string match $scan_output $pin]} {
-    set class scan
-    set detail "$source to output $pin"
-  } elseif {$source eq "port" || $from_port} {
-    set class port
-    set detail "[expr {$kind eq "port" ? "output $pin" : "$kind $pin"}], [expr {$source eq "port" ? "through repeaters" : "through logic"}]"
-  } elseif {$kind eq "port"} {
-    set class functional
-    set detail "output $pin"
-  } elseif {$kind in {register gate}} {
-    set class functional
-    set detail "$kind $pin"
-  } elseif {$kind eq "memory"} {
-    set class functional
-    set detail "memory pin"
-  } else {
-    fail "endpoint $endpoint on a $kind cannot be classified"
-  }
+  lassign [classify_endpoint $endpoint $from_port] class detail kind
   set endpoint_class($endpoint) $class
   set endpoint_detail($endpoint) $detail
   set endpoint_kind($endpoint) $kind
