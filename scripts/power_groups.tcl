@@ -64,6 +64,8 @@ report_power -corner [lindex [sta::scenes] 0]
 
 # Sum each cell into its group and flavour
 # At the top a partition is a view without power, so its figure is the partition's own reading.
+# Hold buffers are told by the name that the hold buffer count uses.
+source scripts/hold_classes.tcl
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 array set total {}
@@ -112,7 +114,7 @@ foreach inst [get_cells *] {
       set group "clock network"
     } elseif {[$odb_master findMTerm CLK] ne "NULL"} {
       set group registers
-    } elseif {[string match hold* $name]} {
+    } elseif {[is_hold_buffer $name]} {
       set group "hold buffers"
     } else {
       set group combinational
