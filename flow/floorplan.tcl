@@ -140,57 +140,65 @@ if {$level eq "tdoa_top"} {
   place_macro -macro_name $profile_memory -location [list $profile_x $band_y] -orientation R0
 }
 
-# Place the pins
-set south_pins [names [get_ports $south_ports]]
-if {$level eq "tdoa_panel"} {
-  set north_pins {}
-  foreach port [names [get_ports *]] {
-    if {[lsearch -exact $south_pins $port] < 0} {
-      lappend north_pins $port
-    }
+# Place the pins from the released pin table
+# The table is the interface that chip integration works from, so every pin keeps its edge, layer
+# and position. A pin runs inward from the die's edge, twice as far as its centre lies from it.
+set pin_table doc/${level}_pins.csv
+set table [open $pin_table]
+set rows {}
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+    continue
   }
-  set_io_pin_constraint -region bottom:* -pin_names $south_pins
-  set_io_pin_constraint -region top:* -pin_names $north_pins
-  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.144
-} else {
-  # Put every stream port straight under the partition pin that it feeds
-  set placed 0
-  foreach panel $panels {
-    foreach iterm [[$block findInst $panel] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach bterm [$net getBTerms] {
-        set port [$bterm getName]
-        if {[lsearch -exact $south_pins $port] < 0} {
-          continue
-        }
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-        place_pin -pin_name $port -layer [lindex $pin_layers 1] -location [list $x 0] -pin_size {0.024 0.3} -force_to_die_boundary
-        incr placed
-      }
-    }
+  set fields [split $line ,]
+  if {[llength $fields] != 7} {
+    error "floorplan: $pin_table holds an unreadable line: $line"
   }
-  if {$placed != [llength $south_pins]} {
-    error "floorplan: placed $placed of [llength $south_pins] stream ports under the partitions"
-  }
-
-  set band_top [expr {$die_height - $core_margin}]
-  set bus_bottom [expr {$panel_y + $panel_height + 2}]
-  set_io_pin_constraint -region left:$bus_bottom-$band_top -pin_names [names [get_ports bus_in*]]
-  set_io_pin_constraint -region right:$bus_bottom-$band_top -pin_names [names [get_ports bus_out*]]
-  set north_pins {}
-  foreach name [names [get_ports *]] {
-    if {[lsearch -exact $south_pins $name] < 0 && ![string match bus_* $name] && $name ne $clock_port} {
-      lappend north_pins $name
-    }
-  }
-  set_io_pin_constraint -region top:* -pin_names $north_pins
-  place_pin -pin_name $clock_port -layer [lindex $pin_layers 1] -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.024 0.3} -force_to_die_boundary
-  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.144
+  lappend rows $fields
 }
+close $table
+
+set pin_width 0.024
+set listed {}
+foreach row $rows {
+  lassign $row pin direction edge layer x y order
+  set bterm [$block findBTerm $pin]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $pin_table places $pin, which is no port of $level"
+  }
+  if {[string tolower [$bterm getIoType]] ne $direction} {
+    error "floorplan: $pin_table gives $pin as $direction, the netlist as [string tolower [$bterm getIoType]]"
+  }
+  switch $edge {
+    north {set depth [expr {$die_height - $y}]}
+    south {set depth $y}
+    east {set depth [expr {$die_width - $x}]}
+    west {set depth $x}
+    default {error "floorplan: $pin_table gives $pin the edge '$edge'"}
+  }
+  if {$edge in {north south}} {
+    set size [list $pin_width [expr {2 * $depth}]]
+  } else {
+    set size [list [expr {2 * $depth}] $pin_width]
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size
+  lappend listed $pin
+}
+
+# Stop on a port that the table leaves out
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -exact $listed [$bterm getName]] < 0} {
+    lappend unlisted [$bterm getName]
+  }
+}
+if {[llength $unlisted] > 0} {
+  error "floorplan: [llength $unlisted] ports have no row in $pin_table, first [lrange $unlisted 0 4]"
+}
+puts "floorplan: placed [llength $listed] pins from $pin_table"
 
 # Keep cells off the macros' edges
 foreach inst [$block getInsts] {

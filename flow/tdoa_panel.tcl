@@ -8,8 +8,6 @@ set die_height 93.420
 # the frozen outline now holds 56%.
 set core_utilization 0.56
 set core_margin 1.08
-set south_ports {axis_* pnl_clk pnl_rst_n}
-set pin_layers {M4 M5}
 set tap_distance 25
 set memory_halo 2.0
 

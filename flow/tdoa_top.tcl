@@ -22,8 +22,6 @@ set twiddle_gap 6.0
 set search_gap 24.0
 set profile_memory_pattern *search*
 set clock_port core_clk
-set south_ports {pnl*_axis_* pnl_clk* pnl_rst_n*}
-set pin_layers {M4 M5}
 set tap_distance 25
 
 # Power grid
