@@ -66,7 +66,7 @@ stitch_by_leaf
 # Retime the ports against the built tree
 time_built_tree
 
-# Clock the registers at the ports early
+# Clock the registers of short outputs early
 # The top reads a partition's port paths from the pin with the insertion inside in full, and the
 # gated tree's insertion is deeper than the port budgets at the top allow for.
 proc clock_earlier {registers levels floors what} {
@@ -156,22 +156,6 @@ if {[llength $early_port_clocks] > 0} {
     }
   }
   clock_earlier $registers $early_port_levels $floors "that launch outputs"
-
-  # Collect the registers that capture inputs
-  set registers {}
-  foreach port [get_ports -filter "direction == input"] {
-    foreach end [get_fanout -from $port -endpoints_only] {
-      if {[get_property $end is_port] || [get_property $end name] ne "D"} continue
-      if {[string match $synchronizer_first_stage [get_full_name [get_property $end instance]]]} continue
-      set clock_pin [register_clock_pin [get_property $end instance]]
-      if {$clock_pin eq ""} continue
-      set clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
-      if {[llength $clocks] == 1 && [lindex $clocks 0] in $early_port_clocks} {
-        dict set registers [get_full_name [get_property $end instance]] $clock_pin
-      }
-    }
-  }
-  clock_earlier $registers $early_port_levels $floors "that capture inputs"
 }
 
 # Repair setup at SS and hold at both corners

@@ -32,7 +32,7 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 
-# Port registers of pnl_clk move up their tree after it is built
+# Registers of short pnl_clk outputs move up their tree after it is built
 # Only pnl_clk's ports reach ports of the top. An output moves with under 80 ps of slack read from
 # the pin, as the top's wires and its setup margin take about that, and sign-off bounds the skew
 # of port registers to 5% of the period.
