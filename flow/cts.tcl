@@ -26,7 +26,7 @@ if {$level eq "tdoa_top"} {
   # The register stays an ordinary leaf of the balanced tree, so only its place is set here.
   # Gates that synthesis added for shared enables (clockgate*) stay where placement put them.
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    if {[string match clockgate* [get_full_name $gate]]} continue
+    if {[is_synthesis_clock_gate [get_full_name $gate]]} continue
     set gate_inst [$block findInst [get_full_name $gate]]
     set path [enable_path $gate_inst]
     place_beside $gate_inst $path

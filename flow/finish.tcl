@@ -65,7 +65,7 @@ report_clock_skew -hold
 # The flops are counted by walking each gate's output through the tree's buffers and inverters.
 set core_flops [llength [all_registers -clock core_clk -edge_triggered]]
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-  if {[string match clockgate* [get_full_name $gate]]} continue
+  if {[is_synthesis_clock_gate [get_full_name $gate]]} continue
   set nets [list [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]]
   set behind 0
   while {[llength $nets] > 0} {

@@ -87,3 +87,22 @@ proc place_beside {gate path} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
 }
+
+# Tell a clock gate that synthesis added for a shared enable by its name
+# These gates are not region gates of the plan, so no region is built around them.
+proc is_synthesis_clock_gate {name} {
+  return [string match clockgate* $name]
+}
+
+# Names of the cells that drive clock nets
+proc clock_net_drivers {block} {
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getName] 1
+    }
+  }
+  return $drivers
+}

@@ -41,15 +41,7 @@ flavour_census before
 
 # Keep the clock network as built
 # The insertion and the bus stages' latency were balanced with these cells.
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set clock_cells [[$iterm getInst] getName] 1
-    }
-  }
-}
+set clock_cells [clock_net_drivers $block]
 
 # Keep the flavour of a partition's port paths
 # The top reads these paths from the pin with the partition's clock insertion in full, so their

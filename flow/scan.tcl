@@ -47,16 +47,11 @@ foreach inst [$block getInsts] {
   $test_enable disconnect
   $test_enable connect $scan_enable
   incr opened
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    set driver NULL
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-    }
-    if {$loads == 0} {
-      if {$driver ne "NULL"} { odb::dbInst_destroy $driver }
-      odb::dbNet_destroy $old_net
-    }
+  if {$old_net eq "NULL" || [llength [$old_net getBTerms]] > 0} continue
+  set driver [net_driver $old_net]
+  if {[llength [$old_net getITerms]] == ($driver eq "NULL" ? 0 : 1)} {
+    if {$driver ne "NULL"} { odb::dbInst_destroy $driver }
+    odb::dbNet_destroy $old_net
   }
 }
 puts "scan: $opened clock gates of synthesis opened by scan_en"

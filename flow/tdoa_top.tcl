@@ -1,16 +1,16 @@
 # Top settings
 
+source flow/settings.tcl
+
 # Floorplan
 # Outline frozen at RTL freeze, derived in the floorplan guide
 set die_width 451.440
 set die_height 226.800
 set core_utilization 0.52
-set core_margin 1.08
 set panel_pattern u_panel*
 set panel_offset 4.0
 set panel_channel 12.0
 set bus_column_width 8.64
-set memory_halo 2.0
 # The partitions' north pins escape sideways under the banks, where M4 is blocked, and 6 um left
 # the router with 303 violations at bank 0.
 set band_gap 10.0
@@ -22,13 +22,11 @@ set twiddle_gap 6.0
 set search_gap 24.0
 set profile_memory_pattern *search*
 set clock_port core_clk
-set tap_distance 25
 
 # Power grid
 set grid_top_layer M9
 set rail_strap_pitch 10.8
 set strap_pitch 10.8
-set strap_width 0.288
 set memory_strap_pitch 2.16
 set feed_pitch 35.0
 set feed_size 16.0
@@ -48,11 +46,6 @@ set trunk_pad_buffer BUFx2_ASAP7_75t_R
 set trunk_pad_delay 25.0
 set trunk_pad_rounds 4
 set memory_join_distance 40.0
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
-set clock_cluster_size 24
-set clock_cluster_diameter 30
 # Insertion inside a partition from its core_clk pin, taken only while the partition's view has no tree
 set panel_insertion_plan 150.0
 
@@ -60,7 +53,6 @@ set panel_insertion_plan 150.0
 set early_port_clocks {}
 
 # Timing repair
-set setup_margin 10
 # Setup repair sizes every cell together. Changing only the cells of failing paths
 # (-few_cells) left the top 110 ps short after the tree and 40 ps short at global route,
 # so the top takes the full repair and gives the threshold back after routing.
@@ -68,15 +60,7 @@ set setup_repair_options {}
 # Hold keeps a margin over the constraints for what sign-off's extraction reads lower, measured in
 # the constraints guide, section "Hold margin".
 set hold_margin 4
-# Input ports take a slow buffer, whose delay stands in for hold buffers
-set input_port_buffer BUFx2_ASAP7_75t_R
-# Delay cells that hold repair may take beside buffers
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Threshold recovery after routing
-# Setup at SS keeps 15 ps for what sign-off's extraction reads lower, and cells move in passes by
-# falling slack.
-set recover_setup_margin 15
-set recover_steps {150 100 70 50 35 25 18 12 6 0}
 # The top's port paths are signed off with the top's own budgets, so they are recovered too.
 set recover_keep_port_paths 0

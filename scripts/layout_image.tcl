@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [plain_name $inst]
-  if {[string match clockgate* $name]} {
+  if {[is_synthesis_clock_gate $name]} {
     continue
   }
   if {![regexp {(?:^|\.)[gu]_(\w+?)_gate(?:\[(\d+)\])?\.} $name -> region index]} {

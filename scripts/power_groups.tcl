@@ -81,10 +81,7 @@ proc add {key values} {
   incr count($key)
 }
 
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] 1 }
-}
+set clock_drivers [clock_net_drivers $block]
 
 set failed 0
 foreach inst [get_cells *] {
@@ -104,13 +101,7 @@ foreach inst [get_cells *] {
     set flavour macro
   } else {
     regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
-    set on_clock 0
-    foreach iterm [$odb_inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
-        set on_clock 1
-      }
-    }
-    if {[string match ICG* $master] || $on_clock} {
+    if {[string match ICG* $master] || [dict exists $clock_drivers [$odb_inst getName]]} {
       set group "clock network"
     } elseif {[$odb_master findMTerm CLK] ne "NULL"} {
       set group registers

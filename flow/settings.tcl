@@ -1,0 +1,30 @@
+# Settings of both levels
+
+# Floorplan
+set core_margin 1.08
+set memory_halo 2.0
+set tap_distance 25
+
+# Power grid
+set strap_width 0.288
+
+# Clock tree
+# LVT buffers keep the insertion low, because the partition's core_clk insertion adds to the top's.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+
+# Timing repair
+set setup_margin 10
+# Input ports take a slow buffer, whose delay stands in for hold buffers
+set input_port_buffer BUFx2_ASAP7_75t_R
+# Delay cells that hold repair may take beside buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Threshold recovery after routing
+# Setup at SS keeps 15 ps for what sign-off's extraction reads lower, and cells move in passes by
+# falling slack.
+set recover_setup_margin 15
+set recover_steps {150 100 70 50 35 25 18 12 6 0}
