@@ -43,6 +43,10 @@ class Result:
 def read_settings(path):
     settings = {}
     for line in open(path):
+        sourced = re.match(r"\s*source\s+(flow/\S+\.tcl)\s*$", line)
+        if sourced:
+            settings.update(read_settings(sourced.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2).strip()
@@ -295,12 +299,10 @@ def main():
     pins = design["pins"]
     unplaced_pins = [name for name, pin in pins.items() if pin["x"] is None]
     result.check("pins placed", not unplaced_pins, f"{len(pins) - len(unplaced_pins)} of {len(pins)}")
-    south = set()
-    for pattern in settings["south_ports"]:
-        expression = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + r"(\[\d+\])?$")
-        south |= {name for name in pins if expression.match(name)}
     if level == "tdoa_top":
         south = {name for name in pins if re.match(r"^(pnl\d_axis_\w+|pnl_clk\d|pnl_rst_n\d)(\[\d+\])?$", name)}
+    else:
+        south = {name for name in pins if re.match(r"^(axis_\w+|pnl_clk|pnl_rst_n)(\[\d+\])?$", name)}
     wrong_side = []
     for name, pin in pins.items():
         if pin["x"] is None:
