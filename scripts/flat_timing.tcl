@@ -32,11 +32,62 @@ read_verilog [need $top_build/final.v]
 read_verilog [need $panel_build/final.v]
 link_design -hier tdoa_top
 
+# Time gates as sign-off does
+source [need tools/timer.tcl]
+
 # Annotate the routed wires of every level
 read_spef [need $top_build/final.spef]
 foreach index {0 1 2 3} {
   read_spef -path u_panel$index [need $panel_build/final.spef]
 }
+
+# Check that every driven net has its wires
+# A net that read_spef -path fails to match is timed with its pins alone, and only the
+# annotation report shows it. Drivers without loads (unused adder outputs) have no wires.
+set annotation [file tempfile annotation_file]
+close $annotation
+report_parasitic_annotation -report_unannotated > $annotation_file
+set annotation [open $annotation_file]
+set lines [split [read $annotation] \n]
+close $annotation
+file delete $annotation_file
+set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} [join $lines \n]]
+if {[llength $counts] != 4} {
+  puts "flat timing: FAIL, the annotation report could not be read"
+  exit 1
+}
+set partial [lindex $counts 3]
+set unloaded 0
+set missed {}
+foreach line $lines {
+  set name [string trim [string map {\\ ""} $line]]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $pattern]
+  }
+  if {[llength $pin] != 1} {
+    puts "flat timing: FAIL, unannotated driver $name not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend missed $name
+  }
+}
+foreach name [lrange $missed 0 9] {
+  puts "flat timing: no parasitics on the net of $name"
+}
+if {[llength $missed] > 0 || $partial > 0} {
+  puts "flat timing: FAIL, [llength $missed] driven nets without parasitics, $partial partly annotated"
+  exit 1
+}
+puts "flat timing: every driven net annotated, $unloaded drivers without loads left out"
 
 # Read the mode against the built trees
 set ::clock_tree_built 1

@@ -55,6 +55,7 @@ if {$source eq "flat"} {
   read_verilog [need $top_build/final.v]
   read_verilog [need $panel_build/final.v]
   link_design -hier tdoa_top
+  source [need tools/timer.tcl]
   read_spef [need $top_build/final.spef]
   foreach index {0 1 2 3} {
     read_spef -path u_panel$index [need $panel_build/final.spef]

@@ -51,6 +51,7 @@ if {[info exists ::env(LEVEL)]} {
   read_verilog [need $top_build/final.v]
   read_verilog [need $panel_build/final.v]
   link_design -hier tdoa_top
+  source [need tools/timer.tcl]
   read_spef [need $top_build/final.spef]
   set partitions [get_cells -filter "ref_name == $partition_master" *]
   if {[llength $partitions] == 0} {
