@@ -8,7 +8,7 @@ include tools/tools.mk
 
 BUILD_ROOT ?= build
 LEVELS := tdoa_panel tdoa_top
-STAGES := floorplan pdn scan place cts route eco recover finish
+STAGES := floorplan pdn scan place cts route trim eco recover finish
 CORNERS := SS TT FF
 
 # Stage that each stage reads
@@ -18,7 +18,8 @@ PREVIOUS_scan := pdn
 PREVIOUS_place := scan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
-PREVIOUS_eco := route
+PREVIOUS_trim := route
+PREVIOUS_eco := trim
 PREVIOUS_recover := eco
 PREVIOUS_finish := recover
 

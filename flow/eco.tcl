@@ -3,13 +3,13 @@
 source flow/platform.tcl
 source flow/$level.tcl
 source flow/scenes.tcl
-load_stage route
+load_stage trim
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 add_fast_scene
 
-# Time with the wires of the route
-read_spef $build/route.spef
+# Time with the wires of the trimmed route
+read_spef $build/trim.spef
 time_built_tree
 report_scene_slack eco_before
 set setup_before [worst_slack -max]

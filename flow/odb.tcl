@@ -88,6 +88,11 @@ proc place_beside {gate path} {
   }
 }
 
+# Tell a hold buffer by the name that hold repair gives it
+proc is_hold_buffer {name} {
+  return [regexp {(^|/)hold[0-9]+$} $name]
+}
+
 # Tell a clock gate that synthesis added for a shared enable by its name
 # These gates are not region gates of the plan, so no region is built around them.
 proc is_synthesis_clock_gate {name} {

@@ -23,6 +23,12 @@ set input_port_buffer BUFx2_ASAP7_75t_R
 # Delay cells that hold repair may take beside buffers
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Hold buffer trim after routing
+# Each hold path read through a buffer counts, up to this many per buffer, and keeps 2 ps over the
+# hold margin for the load that the driver takes over.
+set trim_paths 20
+set trim_guard 2
+
 # Threshold recovery after routing
 # Setup at SS keeps 15 ps for what sign-off's extraction reads lower, and cells move in passes by
 # falling slack.

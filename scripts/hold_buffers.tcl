@@ -39,7 +39,7 @@ puts "hold buffers: [llength $hold_buffers] found in $stage.odb"
 
 # Compare with the counts that the logs up to this stage give
 # Setup repair after a hold pass can remove a few of them again.
-foreach log_stage {cts route eco} {
+foreach log_stage {cts route trim eco} {
   set log $build/$log_stage.log
   if {![file exists $log]} {
     puts "hold buffers: no $log_stage.log to compare with"
@@ -48,11 +48,21 @@ foreach log_stage {cts route eco} {
   set channel [open $log]
   set text [read $channel]
   close $channel
-  set logged 0
-  foreach {line count} [regexp -all -inline {Inserted ([0-9]+) hold buffers} $text] {
-    incr logged $count
+  if {$log_stage eq "trim"} {
+    if {[regexp {trim: ([0-9]+) cells removed} $text -> removed]} {
+      puts "hold buffers: $removed removed by the trim in trim.log"
+    } elseif {[string match "*trim: nothing to remove*" $text]} {
+      puts "hold buffers: 0 removed by the trim in trim.log"
+    } else {
+      puts "hold buffers: trim.log gives no count of removed buffers"
+    }
+  } else {
+    set logged 0
+    foreach {line count} [regexp -all -inline {Inserted ([0-9]+) hold buffers} $text] {
+      incr logged $count
+    }
+    puts "hold buffers: $logged inserted by hold repair in $log_stage.log"
   }
-  puts "hold buffers: $logged inserted by hold repair in $log_stage.log"
   if {$log_stage eq $stage} {
     break
   }

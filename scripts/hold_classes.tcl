@@ -37,9 +37,6 @@ proc pin_name {iterm} {
   return [get_full_name [sta::db_to_sta_pin $iterm]]
 }
 
-proc is_hold_buffer {name} {
-  return [regexp {(^|/)hold[0-9]+$} $name]
-}
 
 # Find the hold buffers
 # Hold repair names its buffers hold<N>, and any other cell of that name stops the run.
