@@ -11,6 +11,11 @@ LEVELS := tdoa_panel tdoa_top
 STAGES := floorplan pdn scan place cts route trim eco recover finish
 CORNERS := SS TT FF
 
+# Extraction of the routed stages
+# OpenROAD's extractor, which sign-off runs, reads each routed stage's DEF.
+EXTRACT := openroad -no_init -no_splash -exit -threads $(THREADS)
+EXTRACT_VERSION := $(shell openroad -version 2>&1)
+
 # Stage that each stage reads
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
@@ -59,7 +64,7 @@ endef
 define level_keys
 $(call key,$(BUILD_ROOT)/$(1)/synth.key,$(RTL_$(1)) tools/synth.tcl $(wildcard constraints/$(1).*sdc) \
   $(if $(filter tdoa_top,$(1)),$(BUILD_ROOT)/tdoa_panel/abstract.key),$(SYNTH_SCRIPT) $(SYNTH_VERSION) $(SYNTH_EFFORT))
-$(call key,$(BUILD_ROOT)/$(1)/floorplan.key,$(BUILD_ROOT)/$(1)/synth.key flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION))
+$(call key,$(BUILD_ROOT)/$(1)/floorplan.key,$(BUILD_ROOT)/$(1)/synth.key flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON),$(PNR) $(PNR_VERSION) $(EXTRACT) $(EXTRACT_VERSION))
 $(foreach stage,$(filter-out floorplan,$(STAGES)),\
   $(call key,$(BUILD_ROOT)/$(1)/$(stage).key,$(BUILD_ROOT)/$(1)/$(PREVIOUS_$(stage)).key flow/$(stage).tcl $(INPUTS_$(stage)),))
 $(call key,$(BUILD_ROOT)/$(1)/abstract.key,$(BUILD_ROOT)/$(1)/finish.key flow/abstract.tcl,)
@@ -123,7 +128,7 @@ endef
 define stage_rule
 $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).key | $(BUILD_ROOT)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(PREVIOUS_$(2)).odb)
 	@echo "== $(1): $(2)"
-	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 || \
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) EXTRACT="$(EXTRACT)" $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 || \
 	  { tail -40 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\].* not found" $(BUILD_ROOT)/$(1)/$(2).log || \
 	  { echo "$(1) $(2): a constraint matches nothing"; rm -f $(BUILD_ROOT)/$(1)/$(2).odb; exit 1; }

@@ -35,7 +35,7 @@ check_placement -verbose
 
 write_stage eco
 
-# Extract after writing, because extraction drops the router's patches
+# Extract the DEF just written
 time_extracted $build eco
 report_scene_slack eco_after
 report_tns

@@ -7,7 +7,6 @@ load_stage recover
 
 set block [ord::get_db_block]
 add_fast_scene
-time_built_tree
 
 # Fill every gap in the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
@@ -47,7 +46,7 @@ foreach gds $gds_files {
 }
 puts [exec {*}$merge 2>@1]
 
-# Extract after writing, because extraction drops the router's patches
+# Extract the DEF just written
 time_extracted $build final
 report_scene_slack finish
 report_tns

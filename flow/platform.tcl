@@ -10,13 +10,19 @@ if {![info exists corner]} {
 set panel_build [expr {[info exists ::env(PANEL_BUILD)] ? $::env(PANEL_BUILD) : "[file dirname $build]/tdoa_panel"}]
 set memory_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
 
-# Read technology and cell layouts
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# Read technology and cell layouts, and the partition's abstract at the top
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master $memory_masters {
-  read_lef $platform_dir/lef/$master.lef
+  lappend lef_files $platform_dir/lef/$master.lef
+}
+if {$level eq "tdoa_top"} {
+  lappend lef_files $panel_build/tdoa_panel.lef
+}
+foreach lef $lef_files {
+  read_lef $lef
 }
 
 # Read timing views of the corner
@@ -33,9 +39,8 @@ foreach master $memory_masters {
   read_liberty $lib_dir/$master.lib
 }
 
-# Read the partition's views at the top
+# Read the partition's timing view at the top
 if {$level eq "tdoa_top"} {
-  read_lef $panel_build/tdoa_panel.lef
   read_liberty $panel_build/tdoa_panel_$corner.lib
 }
 

@@ -51,6 +51,6 @@ if {$antenna_nets > 0} {
 report_wire_length -summary
 write_stage route
 
-# Extract after writing, because extraction drops the router's patches
+# Extract the DEF just written
 time_extracted $build route
 report_scene_slack route

@@ -38,12 +38,22 @@ proc time_built_tree {} {
 }
 
 # Extract the routed wires and time with them
-# Extraction drops the router's patches, so the database must be written first.
+# The stage's DEF, written just before, is extracted by the extractor that sign-off runs, with the
+# same rules. The router's own extraction read 7 to 14% more capacitance, most on M2, and 5 to 7%
+# less on M6 and M7, where the long bus nets then read up to 24 ps better than at sign-off. The
+# constraints are read again on the extracted wires, because the port budgets take the mean clock
+# arrival when they are read.
 proc time_extracted {build name} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global lef_files
+  if {![info exists ::env(EXTRACT)]} {
+    error "no extraction command: run the stage from the Makefile"
+  }
+  set ::env(EXTRACT_LEFS) $lef_files
+  set ::env(EXTRACT_DEF) $build/$name.def
+  set ::env(EXTRACT_SPEF) $build/$name.spef
+  exec {*}$::env(EXTRACT) flow/extract.tcl >@stdout 2>@1
   read_spef $build/$name.spef
+  time_built_tree
 }
 
 # Report slack by scene

@@ -88,7 +88,7 @@ check_placement -verbose
 
 write_stage trim
 
-# Extract after writing, because extraction drops the router's patches
+# Extract the DEF just written
 time_extracted $build trim
 report_scene_slack trim_after
 report_tns
