@@ -94,6 +94,7 @@ foreach master $memory_masters {
 read_verilog $top_build/final.v
 read_verilog $panel_build/final.v
 link_design -hier tdoa_top
+source [need tools/timer.tcl]
 read_spef $top_build/final.spef
 set partitions {}
 foreach module_inst [[ord::get_db_block] getModInsts] {
