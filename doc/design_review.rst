@@ -7,7 +7,10 @@ that was shown with a failing case, the fix that the design carries, and the
 test or run that covers it. Rows R13 to R17 come from a second reading of the
 plan and the requirements. Row R18 is a finding of the release candidate's
 reading for test, and rows R19 to R22 come from a review of its change by a
-reviewer who worked from the requirements and the changed plan alone.
+reviewer who worked from the requirements and the changed plan alone. Rows
+R23 to R29 come from a review of release 1.2's change to the clock trunk, the
+pair drivers, by a reviewer who worked from the specification and the change
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +206,68 @@ reviewer who worked from the requirements and the changed plan alone.
        chain and the synchronizer rule on the final netlists, and the
        floorplan check keeps checking them after placement.
      - Scan flush, seen to fail on the earlier single-chain partition
+   * - R23
+     - must fix
+     - The figures of the floorplan guide's clock trunk section (pad count,
+       insertion split, aim and the measured table) were measured before the
+       pair drivers and do not describe the changed trunk.
+     - The section's figures are taken again from the release 1.2 run, with a
+       row for the pair driver in the table of cells.
+     - Trunk plan and trunk report of the release 1.2 run
+   * - R24
+     - should fix
+     - Pads were shared round by round as the smaller of the two leaves'
+       counts, so a leaf that needed pads in a later round, when the other
+       leaf had pads of its own from an earlier one, gave both leaves pads
+       that they both needed on unshared clock path.
+     - A leaf that needs pads takes over the other leaf's own pads: each
+       moves ahead of the pair driver, which leaves the other leaf's path as
+       it was. The clock tree log tells how many pads each pair took over.
+     - Clock tree stage log (pair 3 took one pad over in the 1.2 layout) and
+       trunk plan
+   * - R25
+     - should fix
+     - The guide said that on-chip variation is paid on one leaf driver and
+       at most one pad a side, which the pad counts do not bound and which
+       leaves out the wires from the pair driver and all below the leaf
+       drivers.
+     - The guide describes only the trunk part that the pair shares and names
+       what stays unshared.
+     - Floorplan guide, clock trunk section
+   * - R26
+     - should fix
+     - The pair driver stands halfway between a partition's leaf driver and
+       its capture gate near the die's centre, so the pairs of partitions 0
+       and 3 hang on the second and fourth taps, not on the tap over their
+       partition.
+     - Kept: the pair joins the tap nearest to it, as every leaf does, and
+       either choice leaves one of the two leaves a long wire. The guide
+       states the rule and the taps of the 1.2 layout. The first tap still
+       drives the west bus column's leaf.
+     - Trunk plan of the release 1.2 run
+   * - R27
+     - should fix
+     - The trunk plan took the pairs from the clock tree log unchecked, so a
+       pair of a partition's leaf with another capture region's leaf would
+       be built and accepted.
+     - The trunk plan fails unless each pair is ``panelN`` with ``capN`` as
+       ``pairN``, and unless every partition and capture leaf of the plan has
+       its pair.
+     - Trunk plan, seen to fail on a clock tree log that pairs ``panel0`` with
+       ``cap1`` and on one without ``pair3``
+   * - R28
+     - should fix
+     - None of the trunk plan's new checks had been seen to fail.
+     - Each was run on a bad input: the two logs above, and a final netlist
+       in which ``cap0``'s leaf driver hangs on the second tap, which fails
+       as a pair driver that drives only ``panel0``.
+     - Trunk plan on the three bad inputs
+   * - R29
+     - should fix
+     - The trunk plan's leaf table counted only a leaf's own pads, so a pad
+       ahead of a pair driver was in no leaf's count, and the clock tree log
+       mixed own and shared pads.
+     - The leaf table has a column of the pads in the leaf's path from the
+       tap, a pair table gives each pair's shared pads, and the clock tree log
+       gives own and shared pads apart.
+     - Trunk plan and clock tree stage log

@@ -488,7 +488,7 @@ H-tree, built by ``flow/trunk.tcl`` in the clock tree stage. The script finds
 every leaf by query on the root net: the seven region gates (clock gate
 cells), the four partitions (by master), the two bus columns (the members of
 the placement fences) and the ungated control registers (every other scan
-flop). Every trunk cell is a ``BUFx12f_ASAP7_75t_L`` placed at a computed
+flop). Every trunk cell but the pads is a ``BUFx12f_ASAP7_75t_L`` placed at a computed
 point and then legalized, and every trunk cell and net is kept from repair.
 
 .. list-table::
@@ -511,6 +511,10 @@ point and then legalized, and every trunk cell and net is kept from repair.
      - 4
      - on the trunk row at 1/8, 3/8, 5/8 and 7/8 of the core width, one over
        each partition (x = 57, 170, 282 and 394 um)
+   * - Pair driver
+     - 4
+     - one for each partition and its capture region, halfway between the
+       partition's leaf driver and the capture gate's
    * - Leaf driver
      - 15
      - one per leaf: 2 um west of each gate, 1.5 um above each partition's
@@ -518,13 +522,23 @@ point and then legalized, and every trunk cell and net is kept from repair.
        group of control registers
    * - Pad
      - 66
-     - ``BUFx2_ASAP7_75t_R`` cells in a chain ahead of a leaf driver
+     - ``BUFx2_ASAP7_75t_R`` cells in a chain ahead of a leaf or pair driver
    * - Memory buffer
      - 7
      - a copy of the nearest leaf tree buffer for each memory clock pin that
        joins its registers (see below)
 
-Each leaf driver hangs on the nearest tap. The control registers are grouped
+Each leaf driver hangs on the nearest tap, except that a partition's leaf and
+the leaf of its capture region (``panelN`` and ``capN``) share a pair driver.
+It stands halfway between the two leaf drivers and hangs on the tap nearest
+to it: the second tap for partitions 0 and 1, the third for partition 2 and
+the fourth for partition 3 in the layout of release 1.2. The partition's read data is captured in that
+region, so its hold paths run between the two leaves. The pads that both
+leaves need stand ahead of the pair driver, where the two clock paths are
+still one, and each leaf driver keeps only the pads by which its own need
+exceeds the other's. The two clock paths part at the pair driver, so that on
+the trunk only those pads, the leaf drivers and their wires from the pair
+driver are timed with on-chip variation. The control registers are grouped
 by their nearest tap, so the control leaves are as many as the taps that
 have control registers near them (two in the validation run, under the
 second and third taps). Before the trunk is built, each gate is moved to the
@@ -572,7 +586,11 @@ rising arrivals with the constraints' derate):
 The slowest leaf sets the aim. It is the ``fit`` region, whose tree has five
 levels, and it gets no pad. The script measures the middle of each leaf's
 latency range on the placed design, adds one pad per 25 ps of its gap to the
-aim, and measures again, for at most four rounds. A partition's latency is
+aim, and measures again, for at most four rounds. For a pair, the smaller of
+the two leaves' pad counts in a round goes ahead of the pair driver and the
+rest ahead of each leaf driver. A leaf that needs pads while the other
+leaf of its pair has pads of its own takes those over, so that each pad moves
+ahead of the pair driver and the other leaf's path stays as it was. A partition's latency is
 the arrival at its pin plus the minimum and maximum clock tree path of its
 timing view, looked up at the slew at the pin (153.6 to 168.8 ps in the
 clock tree stage of the validation run). The placement estimate set the aim at 535.1 ps, which reads

@@ -200,9 +200,38 @@ dict for {tap sinks} $control_groups {
   lappend tree_nets [output_net $driver]
 }
 
-# Join the leaves to the nearest of the four taps
+# Share a driver between each partition's leaf and its capture region's leaf
+# Paths from a partition to its capture region run between these two leaves. The pads that both
+# need go ahead of the shared driver, where the two clock paths are still one, so that only the
+# difference is paid twice in on-chip variation.
+set pairs {}
+set paired {}
+foreach index {0 1 2 3} {
+  set members [list panel$index cap$index]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach leaf $members {
+    set driver [lindex [dict get $leaves $leaf] 0]
+    lassign [inst_center $driver] leaf_x leaf_y
+    set x [expr {$x + $leaf_x / 2}]
+    set y [expr {$y + $leaf_y / 2}]
+    lappend pins [input_iterm $driver]
+    dict set paired $leaf pair$index
+  }
+  set driver [trunk_buffer $trunk_buffer trunk_pair$index $pins $x $y]
+  dict set pairs pair$index [list $driver $members]
+  puts "trunk: pair$index drives [join $members { and }] from [format {%.1f %.1f} $x $y]"
+}
+
+# Join the leaves and pairs to the nearest of the four taps
 set tap_loads {}
 dict for {leaf item} $leaves {
+  if {[dict exists $paired $leaf]} continue
+  lassign [inst_center [lindex $item 0]] x y
+  dict lappend tap_loads [nearest_tap $x] [input_iterm [lindex $item 0]]
+}
+dict for {pair item} $pairs {
   lassign [inst_center [lindex $item 0]] x y
   dict lappend tap_loads [nearest_tap $x] [input_iterm [lindex $item 0]]
 }
@@ -389,6 +418,10 @@ proc leaf_latency {driver} {
 # for the gap between the middle of its latency range and the aim, at the pad delay measured so far.
 set_propagated_clock [all_clocks]
 set pads {}
+set own_pads {}
+dict for {leaf item} $leaves {
+  dict set own_pads $leaf {}
+}
 set pad_delay $trunk_pad_delay
 set target ""
 for {set round 1} {$round <= $trunk_pad_rounds} {incr round} {
@@ -422,22 +455,59 @@ for {set round 1} {$round <= $trunk_pad_rounds} {incr round} {
   }
   set last_added {}
   set added_total 0
+  set counts {}
   dict for {leaf range} $latency {
     lassign $range low high
     set gap [expr {$target - ($low + $high) / 2}]
     set count [expr {$round == 1 ? int($gap / $pad_delay) : int(round($gap / $pad_delay))}]
     set count [expr {max(0, $count)}]
+    dict set counts $leaf $count
     set driver [lindex [dict get $leaves $leaf] 0]
     set trunk_arrival [get_property [get_pins [pin_name [input_iterm $driver]]] arrival_max_rise]
-    set padded [expr {[dict exists $pads $leaf] ? [dict get $pads $leaf] : 0}]
-    puts "trunk: round $round $leaf driver at [format %.1f $trunk_arrival] ps, sinks [format {%.1f to %.1f} $low $high] ps, gap [format %.1f $gap] ps, $padded pads, adding $count"
+    set padded [llength [dict get $own_pads $leaf]]
+    puts "trunk: round $round $leaf driver at [format %.1f $trunk_arrival] ps, sinks [format {%.1f to %.1f} $low $high] ps, gap [format %.1f $gap] ps, $padded pads of its own, adding $count"
+    dict set last_added $leaf $count
+    incr added_total $count
+  }
+
+  # Put the pads that both leaves of a pair need ahead of the pair's driver
+  # A leaf that needs pads while the other leaf has pads of its own takes those over: each moves
+  # from the other leaf's driver to the pair's, which leaves the other leaf's path as it was.
+  dict for {pair item} $pairs {
+    lassign $item driver members
+    set shared [tcl::mathfunc::min {*}[lmap leaf $members {dict get $counts $leaf}]]
+    foreach leaf $members {
+      dict set counts $leaf [expr {[dict get $counts $leaf] - $shared}]
+    }
+    set moved 0
+    foreach leaf $members other [lreverse $members] {
+      while {[dict get $counts $leaf] > 0 && [llength [dict get $own_pads $other]] > 0} {
+        remove_buffers [lindex [dict get $own_pads $other] end]
+        dict set own_pads $other [lrange [dict get $own_pads $other] 0 end-1]
+        dict set counts $leaf [expr {[dict get $counts $leaf] - 1}]
+        incr shared
+        incr moved
+      }
+    }
+    lassign [inst_center $driver] x y
+    for {set index 0} {$index < $shared} {incr index} {
+      dict incr pads $pair
+      trunk_buffer $trunk_pad_buffer trunk_pad_${pair}_[dict get $pads $pair] [list [input_iterm $driver]] [expr {$x - 1.0}] $y
+    }
+    if {$shared > 0} {
+      puts "trunk: round $round $pair adding $shared pads for [join $members { and }], $moved of them taken from a leaf's own"
+    }
+  }
+
+  # Put the rest ahead of each leaf's own driver
+  dict for {leaf count} $counts {
+    set driver [lindex [dict get $leaves $leaf] 0]
     lassign [inst_center $driver] x y
     for {set index 0} {$index < $count} {incr index} {
       dict incr pads $leaf
-      trunk_buffer $trunk_pad_buffer trunk_pad_${leaf}_[dict get $pads $leaf] [list [input_iterm $driver]] [expr {$x - 1.0}] $y
+      set pad [trunk_buffer $trunk_pad_buffer trunk_pad_${leaf}_[dict get $pads $leaf] [list [input_iterm $driver]] [expr {$x - 1.0}] $y]
+      dict lappend own_pads $leaf [$pad getName]
     }
-    dict set last_added $leaf $count
-    incr added_total $count
   }
   set last_latency $latency
   if {$added_total == 0} {
@@ -456,8 +526,11 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lmap name $trunk_cells {[output_net [$block findInst $name]] getName}]]
 set_dont_touch [get_nets [$clock_net getName]]
-set pad_count 0
-dict for {leaf count} $pads {
-  incr pad_count $count
+set pad_count [llength [lsearch -all -glob $trunk_cells trunk_pad_*]]
+dict for {leaf names} $own_pads {
+  puts "trunk: $leaf has [llength $names] pads of its own"
+}
+dict for {pair item} $pairs {
+  puts "trunk: $pair has [llength [lsearch -all -glob $trunk_cells trunk_pad_${pair}_*]] pads ahead of it"
 }
 puts "trunk: [llength $trunk_cells] trunk cells, of which $pad_count pads and $memory_buffers memory buffers"

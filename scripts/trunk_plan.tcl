@@ -52,11 +52,14 @@ set log [open $top_build/cts.log]
 set aims {}
 set plan_leaves {}
 set plan_counts {}
+set plan_pairs {}
 foreach line [split [read $log] \n] {
   if {[regexp {^trunk: aim ([-0-9.]+) ps} $line -> aim]} {
     lappend aims $aim
   } elseif {[regexp {^trunk: round [0-9]+ (\S+) driver at} $line -> leaf]} {
     dict set plan_leaves $leaf 1
+  } elseif {[regexp {^trunk: (pair[0-9]+) drives (\S+) and (\S+) from} $line -> pair first second]} {
+    dict set plan_pairs $pair [list $first $second]
   } elseif {[regexp {^trunk: ([0-9]+) trunk cells, of which ([0-9]+) pads and ([0-9]+) memory buffers} $line -> cells pads memories]} {
     set plan_counts [list $cells $pads $memories]
   }
@@ -150,7 +153,7 @@ proc is_register {inst} {
 }
 
 proc trunk_kind {inst} {
-  if {[regexp {^trunk_(root|centre|branch|tap|pad|leaf|memory)} [$inst getName] -> kind]} {
+  if {[regexp {^trunk_(root|centre|branch|tap|pad|pair|leaf|memory)} [$inst getName] -> kind]} {
     return $kind
   }
   return ""
@@ -261,7 +264,57 @@ foreach leaf [dict keys $plan_leaves] {
   }
 }
 
-# Give each pad the leaf at the end of its chain
+# Check that the plan pairs each partition's leaf with its own capture region's leaf
+dict for {pair members} $plan_pairs {
+  if {![regexp {^pair([0-3])$} $pair -> index] || [lsort $members] ne [lsort [list cap$index panel$index]]} {
+    fail "the plan pairs [join $members { and }] as $pair, expected panelN and capN as pairN"
+  }
+}
+foreach index {0 1 2 3} {
+  if {[dict exists $plan_leaves panel$index] && [dict exists $plan_leaves cap$index] && ![dict exists $plan_pairs pair$index]} {
+    fail "the plan holds leaves panel$index and cap$index but no pair$index"
+  }
+}
+
+# Name each pair driver by the pair of the plan, and check the leaves that it drives
+# The tree stage adds a number to each name, so the longest pair name that leaves only digits
+# behind is taken.
+set pairs {}
+dict for {name cell} $trunk_cells {
+  if {[dict get $cell kind] ne "pair"} {
+    continue
+  }
+  set found ""
+  dict for {pair members} $plan_pairs {
+    if {[regexp "^trunk_${pair}\[0-9\]*\$" $name] && [string length $pair] > [string length $found]} {
+      set found $pair
+    }
+  }
+  if {$found eq ""} {
+    fail "pair driver $name matches no pair of the plan"
+  }
+  set driven {}
+  foreach child [dict get $cell children] {
+    while {[dict get $trunk_cells $child kind] eq "pad" && [llength [dict get $trunk_cells $child children]] == 1} {
+      set child [lindex [dict get $trunk_cells $child children] 0]
+    }
+    if {[dict get $trunk_cells $child kind] ne "leaf"} {
+      fail "pair driver $name leads to [dict get $trunk_cells $child kind] cell $child"
+    }
+    lappend driven [dict get $trunk_cells $child leaf]
+  }
+  set driven [lsort $driven]
+  if {$driven ne [lsort [dict get $plan_pairs $found]]} {
+    fail "pair driver $name drives the leaves $driven, the plan paired [dict get $plan_pairs $found]"
+  }
+  dict set trunk_cells $name leaf $found
+  dict set pairs $found [dict create driver $name pads 0 members [dict get $plan_pairs $found]]
+}
+if {[dict size $pairs] != [dict size $plan_pairs]} {
+  fail "the final top holds [dict size $pairs] pair drivers, the plan built [dict size $plan_pairs]"
+}
+
+# Give each pad the leaf or pair at the end of its chain
 dict for {name cell} $trunk_cells {
   if {[dict get $cell kind] ne "pad"} {
     continue
@@ -274,12 +327,17 @@ dict for {name cell} $trunk_cells {
     }
     set next [lindex $children 0]
   }
-  if {[dict get $trunk_cells $next kind] ne "leaf"} {
-    fail "pad $name leads to [dict get $trunk_cells $next kind] cell $next"
+  set end_kind [dict get $trunk_cells $next kind]
+  if {$end_kind ni {leaf pair}} {
+    fail "pad $name leads to $end_kind cell $next"
   }
   set leaf [dict get $trunk_cells $next leaf]
   dict set trunk_cells $name leaf $leaf
-  dict set leaves $leaf pads [expr {[dict get $leaves $leaf pads] + 1}]
+  if {$end_kind eq "pair"} {
+    dict set pairs $leaf pads [expr {[dict get $pairs $leaf pads] + 1}]
+  } else {
+    dict set leaves $leaf pads [expr {[dict get $leaves $leaf pads] + 1}]
+  }
 }
 
 # Find the bus stage registers through any buffers at the bus ports
@@ -380,7 +438,7 @@ if {$bus_registers != [dict size $bus_stage]} {
 set pad_count 0
 set memory_count 0
 dict for {name cell} $trunk_cells {
-  if {![dict exists $cell leaf] && [dict get $cell kind] in {pad leaf memory}} {
+  if {![dict exists $cell leaf] && [dict get $cell kind] in {pad pair leaf memory}} {
     fail "trunk cell $name is on no leaf"
   }
   if {![dict exists $cell arrival]} {
@@ -580,6 +638,8 @@ foreach name $order {
     set drives [by_x [dict get $cell children]]
   } elseif {$kind eq "tap"} {
     set drives [lmap child [by_x [dict get $cell children]] {dict get $trunk_cells $child leaf}]
+  } elseif {$kind eq "pair"} {
+    set drives [dict get $pairs [dict get $cell leaf] members]
   } else {
     set drives [dict get $cell leaf]
   }
@@ -592,21 +652,36 @@ foreach name $order {
 
 # Write the leaves
 puts $out ""
-puts $out "Leaves (sink latency in ps)"
-set header [format "%-9s %-26s %4s %6s %7s" leaf driver pads sinks target]
+puts $out "Leaves (pads of its own and in its path from the tap, sink latency in ps)"
+set header [format "%-9s %-26s %4s %4s %6s %7s" leaf driver pads path sinks target]
 foreach each $corners {
   append header [format " %8s %8s %8s" ${each}_min ${each}_max ${each}_mid]
 }
 puts $out $header
 foreach leaf [lsort [dict keys $leaves]] {
   set item [dict get $leaves $leaf]
-  set line [format "%-9s %-26s %4d %6d %7.1f" $leaf [dict get $item driver] [dict get $item pads] \
+  set in_path [dict get $item pads]
+  dict for {pair pair_item} $pairs {
+    if {$leaf in [dict get $pair_item members]} {
+      incr in_path [dict get $pair_item pads]
+    }
+  }
+  set line [format "%-9s %-26s %4d %4d %6d %7.1f" $leaf [dict get $item driver] [dict get $item pads] $in_path \
     [lindex [dict get $item range] 0] $aim]
   foreach each $corners {
     lassign [corner_value $each leaves $leaf range] count low high
     append line [format " %8.1f %8.1f %8.1f" $low $high [expr {($low + $high) / 2}]]
   }
   puts $out $line
+}
+
+# Write the pairs
+puts $out ""
+puts $out "Pairs (a partition's leaf and its capture region's leaf on one driver, with the pads both need ahead of it)"
+puts $out [format "%-9s %-26s %4s  %s" pair driver pads leaves]
+foreach pair [lsort [dict keys $pairs]] {
+  set item [dict get $pairs $pair]
+  puts $out [format "%-9s %-26s %4d  %s" $pair [dict get $item driver] [dict get $item pads] [join [dict get $item members] { }]]
 }
 
 # Write the gated regions
