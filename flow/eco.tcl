@@ -15,13 +15,14 @@ report_scene_slack eco_before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 
-# Repair only what misses, then reroute the touched nets
-# Hold is repaired up to the flow's margin because the partition is timed flat at the top as well.
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+# Repair only what falls short, then reroute the touched nets
+# Setup is repaired up to what the routed stages keep at SS, and hold up to the flow's margin,
+# because the partition is timed flat at the top as well.
+if {$setup_before < $routed_setup_margin || $hold_before < $hold_margin} {
   set cells_before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_options
+  if {$setup_before < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap {*}$setup_repair_options
   }
   repair_hold -hold_missed_only
   detailed_placement

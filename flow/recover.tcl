@@ -17,7 +17,7 @@ time_built_tree
 report_scene_slack recover_before
 set setup_before [worst_slack -max -scene SS]
 set hold_before [worst_slack -min -scene FF]
-set setup_floor [expr {min($recover_setup_margin, $setup_before)}]
+set setup_floor [expr {min($routed_setup_margin, $setup_before)}]
 set hold_floor [expr {min($hold_margin, $hold_before)}]
 puts [format "recover: setup kept at %.2f ps or more, hold at %.2f ps or more" $setup_floor $hold_floor]
 

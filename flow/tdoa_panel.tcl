@@ -37,9 +37,6 @@ set early_port_skew 0.04
 # repair's default before detailed routing, turned 4,802 cells that met timing to a lower
 # threshold after the tree, where 16 endpoints missed by 6.9 ps at most.
 set setup_repair_options {-few_cells}
-# Hold keeps a margin over the constraints for what sign-off's extraction reads lower, measured in
-# the constraints guide, section "Hold margin".
-set hold_margin 2
 
 # Threshold recovery after routing
 # Cells on port paths keep their flavour, since the top reads them from the pin.

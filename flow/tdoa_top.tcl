@@ -57,9 +57,6 @@ set early_port_clocks {}
 # (-few_cells) left the top 110 ps short after the tree and 40 ps short at global route,
 # so the top takes the full repair and gives the threshold back after routing.
 set setup_repair_options {}
-# Hold keeps a margin over the constraints for what sign-off's extraction reads lower, measured in
-# the constraints guide, section "Hold margin".
-set hold_margin 4
 
 # Threshold recovery after routing
 # The top's port paths are signed off with the top's own budgets, so they are recovered too.
