@@ -156,51 +156,77 @@ between ``core_clk`` and ``ring_clk``, and the top has no path between a
 ``pnl_clkN`` and another clock outside the partitions, so these pairs have no
 exception.
 
-Hold margin
------------
+Setup margin
+------------
 
-The 10 ps hold uncertainty of the constraints is the specification's margin,
-and sign-off reads it in full. The repair stages of the flow keep a further
-``hold_margin`` in hand (``flow/tdoa_panel.tcl``, ``flow/tdoa_top.tcl``),
-which covers only what the flow's own reading can miss: sign-off extracts the
-routed wires again and reads hold a little lower, and a partition timed flat
-inside the top could read lower than alone. Both gaps were measured on this
-design rather than taken from another block.
+The 10 ps hold uncertainty and the setup uncertainty of the constraints are
+the specification's margins, and sign-off reads them in full. The repair
+stages of the flow keep a little more in hand (``flow/settings.tcl``), which
+covers only what the flow's own reading can miss against sign-off's. Since
+release 1.2 the flow extracts every routed stage with the extractor that
+sign-off runs, with the same rules and via resistances, so the flow's final
+SPEF of either level equals sign-off's byte for byte apart from its date
+line. What is left between the two readings is the timer.
+
+The table gives the slack that the flow's last reading (the finish stage,
+the router's timer with the SS and FF scenes) has over sign-off's, on sign-off's
+100 worst endpoints of each level in ``func`` mode. A positive figure is
+slack that the flow reads and sign-off does not.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reading (worst hold at FF, ps)
-     - Partition, 1.0
-     - Top, 1.0
-     - Partition, 1.1
-     - Top, 1.1
-   * - Flow, after the ECO, own extraction
-     - +10.1
-     - +10.2
-     - +8.2
-     - +4.9
-   * - Sign-off
-     - +9.8
-     - +7.8
-     - +6.0
-     - see below
-   * - Gap, flow less sign-off
-     - 0.3
-     - 2.4
-     - 2.2
-     - see below
-   * - Flat timing (``make flat-timing``), hold of the level's clocks
-     - +10.1 (pnl_clk)
-     - +10.1 (core_clk)
-     - +8.4 (pnl_clk)
-     - +4.9 (core_clk)
+   * - Flow less sign-off (ps), min / median / max
+     - Partition, setup at SS
+     - Partition, hold at FF
+     - Top, setup at SS
+     - Top, hold at FF
+   * - 1.1 layout, the flow's former extraction
+     - -6.8 / -4.2 / -2.9
+     - -1.1 / +0.6 / +1.1
+     - -8.6 / -4.8 / +24.0
+     - -3.3 / +0.1 / +1.2
+   * - 1.1 layout, sign-off's extraction in the flow
+     - -4.6 / -0.4 / +0.1
+     - -0.3 / +0.5 / +0.6
+     - at most +1.4
+     - -4.8 / 0.0 / 0.0
+   * - 1.2 flow, layout of the build before the last margin change
+     - -6.0 / -0.4 / +0.1
+     - -0.2 / 0.0 / +0.1
+     - -1.6 / -0.2 / +0.2
+     - -0.4 / 0.0 / +0.8
 
-Flat timing reads no lower than the levels alone on this design, so the
-margin needs to cover only the extraction gap. From the 1.0 figures the
-partition keeps 2 ps and the top 4 ps, the gap rounded up with about 1.5 ps
-for the next layout. In 1.1 the partition's gap grew to 2.2 ps, 0.2 ps over
-its margin, so the next change of the partition's layout should keep 3 ps.
-The 1.0 figures come from ``make signoff`` at commit 7eb36f9, the 1.1 figures
-from the validation sign-off of the 1.1 layout, which the release run rebuilt
-to the same GDS.
+The former extraction read 7 to 14% more capacitance than sign-off's, most
+of it on M2, and 5 to 7% less on M6 and M7. The top's long bus crossing from
+``u_bus_stages.stage1[172]`` to ``bus_out[172]``, which runs on M6, read
++29.3 ps in the flow and +5.3 ps at sign-off. The largest positive gap left
+on the 1.2 flow is 0.8 ps of hold at an IFFT bank's write data: the router's timer takes
+21.9 fF of effective load on the bank's clock pin where sign-off takes
+25.2 fF, and so reads the memory's clock 0.7 ps early. The negative gaps come
+mostly from the router's delay for gate inputs that switch together, which
+sign-off's timer does not model, and which only costs the flow some slack.
+
+Setup at SS keeps 12 ps after routing (``routed_setup_margin``): the
+release's aim of +10 ps at sign-off and 2 ps for the timer, whose largest
+positive setup gap was 1.4 ps. The ECO repairs setup up to it, and the
+threshold recovery keeps it. The repairs before routing aim at 12 ps as well
+(``setup_margin``), since the top's global-route estimates read its worst path
+1.2 ps better than the routed wires. Release 1.1 kept 15 ps in the recovery
+for its extraction gap.
+
+Hold margin
+-----------
+
+Each level keeps 2 ps of hold margin (``hold_margin``), the largest positive
+hold gap of the table in the section above (0.8 ps) rounded up, with 1.2 ps to
+spare for the next layout. The 1.1 margins were 2 ps in the partition and
+4 ps at the top, set from the extraction gap of 1.0 (0.3 and 2.4 ps).
+
+The 1.1 rows come from the 1.1 layout rebuilt by make and read in
+sessions of both tools, and the 1.2 row from a build of the 1.2 flow with 10 ps
+of setup margin before routing, whose layout differs from the release's.
+
+Flat timing reads the partitions as they read alone, because the flat
+readings turn off the router's delay for gate inputs that switch together
+(``tools/timer.tcl``), so the margins need not cover a flat gap.
