@@ -6,10 +6,12 @@ import json
 import math
 import pathlib
 import re
-import statistics
 import sys
 
 import klayout.db as kdb
+
+# GDS layers of the kit's vias, V0 to V9
+VIA_LAYERS = {18, 21, 25, 35, 45, 55, 65, 75, 85}
 
 
 def fail(message):
@@ -35,35 +37,38 @@ def drawn_counts(run):
     fail(f"{report} names no window count in its drc notes")
 
 
-def window_position(path, window, columns, rows):
-    # Place a window by the median centre of its shapes; one whose shapes crowd to a side
-    # can land on its neighbour, so the count is an estimate
+def window_position(path, pitch_x, pitch_y, columns, rows):
+    # Place a window by the centre of the box around its via shapes
+    # A window file holds the die outline and the shapes that reach into the window, whose vias
+    # stand out from it by about 0.6 um on each side, so the box of the vias is centred on it.
+    # Full-length rails and straps would pull a centre of all shapes towards the die's middle.
     layout = kdb.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs = []
-    ys = []
+    box = kdb.DBox()
     for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer not in VIA_LAYERS:
+            continue
         shapes = top.begin_shapes_rec(layer)
         while not shapes.at_end():
-            box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            xs.append(box.center().x)
-            ys.append(box.center().y)
+            box += shapes.shape().dbbox().transformed(shapes.dtrans())
             shapes.next()
-    if not xs:
-        fail(f"{path} holds no shapes")
-    column = min(max(int(statistics.median(xs) // window), 0), columns - 1)
-    row = min(max(int(statistics.median(ys) // window), 0), rows - 1)
+    if box.empty():
+        fail(f"{path} holds no via shapes")
+    column = min(max(int(box.center().x // pitch_x), 0), columns - 1)
+    row = min(max(int(box.center().y // pitch_y), 0), rows - 1)
     return column, row
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Place the sign-off DRC's drawn windows of one level by the median of their "
-                    "shapes and count the distinct windows over all the runs given.")
-    parser.add_argument("--window", type=float, default=10.0, help="window side in um (10)")
+        description="Place the sign-off DRC's drawn windows of one level on the command's grid "
+                    "and count the distinct windows over all the runs given.")
+    parser.add_argument("--window", type=float, default=10.0,
+                        help="nominal window side in um (10); the die is split into equal windows of at most this side")
     parser.add_argument("--require", type=float, default=None,
                         help="fail unless the union covers this percentage of the windows")
+    parser.add_argument("--missing", help="write the windows that no run covers to this file, one column and row a line")
     parser.add_argument("runs", nargs="+", help="sign-off run folders of one level")
     args = parser.parse_args()
 
@@ -91,14 +96,22 @@ def main():
             die = (box.width(), box.height())
         elif total != windows:
             fail(f"{run} has {windows} windows on its die, the runs before {total}: not one level")
-        positions = {window_position(path, args.window, columns, rows) for path in files}
+        pitch_x = box.width() / columns
+        pitch_y = box.height() / rows
+        positions = {window_position(path, pitch_x, pitch_y, columns, rows) for path in files}
+        if len(positions) != drawn:
+            fail(f"{run} places its {drawn} windows on {len(positions)} positions")
         union |= positions
         print(f"drc coverage: {run} drc {status}, {drawn} windows, {len(positions)} distinct positions, "
               f"union {len(union)} of {total}")
 
     share = 100.0 * len(union) / total
     print(f"drc coverage: {len(args.runs)} runs cover {len(union)} of {total} windows ({share:.1f}%) "
-          f"of the {die[0]:.3f} x {die[1]:.3f} um die, placed by the median of each window's shapes")
+          f"of the {die[0]:.3f} x {die[1]:.3f} um die, placed by the box of each window's vias")
+    if args.missing:
+        missing = sorted({(column, row) for column in range(columns) for row in range(rows)} - union)
+        pathlib.Path(args.missing).write_text("".join(f"{column} {row}\n" for column, row in missing))
+        print(f"drc coverage: wrote the {len(missing)} windows that no run covers to {args.missing}")
     if args.require is not None and share < args.require:
         print(f"drc coverage: FAIL, under the {args.require:.0f}% asked for")
         sys.exit(1)
