@@ -516,12 +516,12 @@ point and then legalized, and every trunk cell and net is kept from repair.
      - one for each partition and its capture region, halfway between the
        partition's leaf driver and the capture gate's
    * - Leaf driver
-     - 15
+     - 16
      - one per leaf: 2 um west of each gate, 1.5 um above each partition's
        ``core_clk`` pin, and at the centroid of each bus column and of each
        group of control registers
    * - Pad
-     - 66
+     - 52
      - ``BUFx2_ASAP7_75t_R`` cells in a chain ahead of a leaf or pair driver
    * - Memory buffer
      - 7
@@ -540,8 +540,8 @@ exceeds the other's. The two clock paths part at the pair driver, so that on
 the trunk only those pads, the leaf drivers and their wires from the pair
 driver are timed with on-chip variation. The control registers are grouped
 by their nearest tap, so the control leaves are as many as the taps that
-have control registers near them (two in the validation run, under the
-second and third taps). Before the trunk is built, each gate is moved to the
+have control registers near them (three in release 1.2, under the second,
+third and fourth taps, the last with a single register). Before the trunk is built, each gate is moved to the
 centroid of its own sinks, and its enable register and the inverter behind
 it are placed beside the gate. The enable register stays a sink of a control
 leaf, so it is clocked with the balanced registers and not at the gate's
@@ -560,9 +560,13 @@ registers) and IFFT bank 3 (47.3 um). ``pnl_clk0`` to ``pnl_clk3`` run
 straight from their south pins to the partition pins above them, with no cell
 at the top.
 
-The insertion budget of 595 ps is split as follows, read from the validation
-run's routed top and partition netlists with their parasitics at SS (late
-rising arrivals with the constraints' derate):
+The insertion budget of 595 ps is split as follows, read from release 1.0's
+validation run (before the pair drivers) on the routed top and partition
+netlists with their parasitics at SS (late rising arrivals with the
+constraints' derate). In release 1.2 a pair driver with its wires to the two
+leaf drivers takes 33 to 47 ps, the taps' inputs arrive at 112 to 114 ps, and
+the trunk plan (``runs/trunk_plan.txt``) gives the arrival at every trunk
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -590,14 +594,15 @@ aim, and measures again, for at most four rounds. For a pair, the smaller of
 the two leaves' pad counts in a round goes ahead of the pair driver and the
 rest ahead of each leaf driver. A leaf that needs pads while the other
 leaf of its pair has pads of its own takes those over, so that each pad moves
-ahead of the pair driver and the other leaf's path stays as it was. A partition's latency is
-the arrival at its pin plus the minimum and maximum clock tree path of its
-timing view, looked up at the slew at the pin (153.6 to 168.8 ps in the
-clock tree stage of the validation run). The placement estimate set the aim at 535.1 ps, which reads
-57 to 99 ps more than the routed leaves, but the balance holds.
+ahead of the pair driver and the other leaf's path stays as it was. A
+partition's latency is the arrival at its pin plus the minimum and maximum
+clock tree path of its timing view, looked up at the slew at the pin (151.7 to
+168.7 ps in the clock tree stage of release 1.2). The placement estimate set
+the aim at 534.8 ps in release 1.2, which reads 47 to 115 ps more than the
+routed leaves, but every limit below holds.
 
-The trunk report of the validation run gave these figures on the flat design
-(the top's and the partitions' routed netlists and parasitics) at SS. The
+The trunk report of release 1.2 gave these figures on the flat design (the
+top's and the partitions' routed netlists and parasitics) at SS. The
 block-wide figures include the memory clock pins of the capture, IFFT and
 search regions and are therefore estimates.
 
@@ -608,28 +613,28 @@ search regions and are therefore estimates.
      - Measured
      - Limit
    * - ``core_clk`` insertion, pin to any sink
-     - 435.3 to 481.3 ps (estimate)
+     - 420.2 to 487.3 ps (estimate)
      - 595 ps
    * - ``core_clk`` skew, block-wide
-     - 46.0 ps (estimate)
+     - 67.1 ps (estimate)
      - 100 ps
    * - ``core_clk`` skew, worst region (``ctrl``)
-     - 29.0 ps
+     - 49.3 ps
      - 80 ps
-   * - Worst enable slack (``fit``)
-     - 436.7 ps
+   * - Worst enable slack (``search``)
+     - 438.2 ps
      - 0 ps
    * - Gated share of ``core_clk`` registers, bus stages aside
      - 96.3% of 13,708
      - 85%
    * - ``pnl_clk0`` to ``pnl_clk3`` insertion, pin to any register
-     - 154.9 to 167.3 ps
+     - 193.0 to 210.2 ps
      - 350 ps
    * - ``pnl_clk0`` to ``pnl_clk3`` skew
-     - 12.4 ps
+     - 17.1 ps
      - 80 ps
    * - ``ring_clk`` insertion and skew
-     - 258.9 to 274.3 ps, 15.4 ps
+     - 281.1 to 313.1 ps, 31.9 ps
      - none
 
 ``make trunk-report`` prints the full table, one row per region and one per

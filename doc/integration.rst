@@ -9,14 +9,14 @@ one supply pair. You place it as a black box with its LEF and time it with its
 Liberty views. Ports and registers are given in the Lovebird-TDOA interface
 guide, and the floorplan and clock trunk in the floorplan guide.
 
-Release 1.0 (commit 7eb36f9) is the signed-off release, and release 1.1 is not
-signed off (see the release note). The power and supply current, the static
-drop and the bus stages' clock arrival are given for release 1.1 (commit dcd70dc, run record "Release 1.1"). Every
-other measured figure here comes from the layout of release 1.0, read in the
-validation run of commit 376f356 (run record "Closure of the release
-candidate"), and was not read again on the 1.1 layout: the pin transitions,
-the memory path margins and the reference arrivals of the port budgets may
-differ by a few ps in 1.1, whose hand-off SDC files hold its own arrivals. Where sign-off and the trunk report give no figure, it
+The release note tells which release to integrate. The power and supply
+current, the static drop and the bus stages' clock arrival are given for
+release 1.2 (commit ac8361a, run record "Release 1.2"). Every other measured
+figure here comes from the layout of release 1.0, read in the validation run
+of commit 376f356 (run record "Closure of the release candidate"), and was not
+read again on the 1.2 layout: the pin transitions, the memory path margins
+and the reference arrivals of the port budgets may differ by a few ps in 1.2,
+whose hand-off SDC files hold its own arrivals. Where sign-off and the trunk report give no figure, it
 was read from that layout by a flat timing reading of both levels' routed
 netlists and parasitics, with the 5% derate of the constraints, and the text
 says so. A figure marked (estimate) rests on the memories' typical-only
@@ -69,17 +69,17 @@ insertion limit alone is not enough, because the setup and hold margins
 across the bus follow from the real arrival at these flops. The table gives
 the arrival from the ``core_clk`` pin at every flop of each stage, read flat
 with the 5% late derate by the trunk plan (``runs/trunk_plan.txt``) of release
-1.1. Release 1.0 read 451.8 to 477.0 ps at SS and 255.7 to 269.3 ps at FF over
-both stages, so 1.1 stays within 10 ps of that range, although stage 2 now
-arrives about 21 ps later than in 1.0 at SS.
+1.2. Release 1.0 read 451.8 to 477.0 ps at SS and 255.7 to 269.3 ps at FF over
+both stages, so 1.2 stays within 10 ps of that range, although stage 2 now
+arrives about 20 ps later than in 1.0 at SS.
 
 ======  ==================  ================  ================
-Corner  Stage               Release 1.1 (ps)  Release 1.0 (ps)
+Corner  Stage               Release 1.2 (ps)  Release 1.0 (ps)
 ======  ==================  ================  ================
-SS      1, from ``bus_in``  474.7 to 479.7    472.6 to 477.0
-SS      2, to ``bus_out``   473.1 to 479.0    451.8 to 456.6
-FF      1, from ``bus_in``  266.8 to 270.7    265.4 to 269.3
-FF      2, to ``bus_out``   264.7 to 269.8    255.7 to 260.6
+SS      1, from ``bus_in``  458.7 to 463.7    472.6 to 477.0
+SS      2, to ``bus_out``   474.1 to 478.3    451.8 to 456.6
+FF      1, from ``bus_in``  259.3 to 263.9    265.4 to 269.3
+FF      2, to ``bus_out``   269.4 to 272.9    255.7 to 260.6
 ======  ==================  ================  ================
 
 The bus stages have no reset. They pass ``bus_in`` to ``bus_out`` in every
@@ -88,10 +88,10 @@ cycle, during any reset too, once ``core_clk`` has given two edges.
 Power
 -----
 
-Sign-off read 112.1 mW (estimate) for the block on the workload run at TT
-(0.70 V, 25 C) in release 1.1, which is 160.1 mA (estimate) into ``VDD`` and
+Sign-off read 112.2 mW (estimate) for the block on the workload run at TT
+(0.70 V, 25 C) in release 1.2, which is 160.3 mA (estimate) into ``VDD`` and
 out of ``VSS``; release 1.0 read 124.4 mW and 177.7 mA. That figure counts
-each partition at the 10.94 mW of its own run (13.82 mW in 1.0) and each
+each partition at the 10.99 mW of its own run (13.82 mW in 1.0) and each
 memory at what its view and its stated power give. It is an average over the
 26.4 us workload, from activity without cell delays, so glitches are left out.
 No peak current or dynamic drop was analysed.
@@ -115,19 +115,20 @@ figures.
 ===========================  =================================  =======  =======  =====
 Analysis                     Feeds and load                     ``VDD``  ``VSS``  Limit
 ===========================  =================================  =======  =======  =====
-Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.29%    2.25%
-Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.12%    0.12%    0.75%
-Both levels added                                               1.69%    1.41%    3%
+Sign-off of the top          every M9 strap, workload, 0.70 V   1.57%    1.36%    2.25%
+Sign-off of the partition    its M6 pins, its workload, 0.70 V  0.11%    0.10%    0.75%
+Both levels added                                               1.68%    1.47%    3%
 Power grid stage of the top  35 um checkerboard, memories at    1.50%    1.34%    2.25%
                              their stated power, 54 mW per
                              partition, 0.63 V, no cells
 ===========================  =================================  =======  =======  =====
 
-The sign-off figures are those of release 1.1; the power grid stage's row is
-that of release 1.0, whose grid 1.1 keeps. Every figure of the top, and so
+The sign-off figures are those of release 1.2; the power grid stage's row is
+that of release 1.0, whose grid 1.2 keeps. Every figure of the top, and so
 the sums, is an estimate.
 
-The worst node of the routed top lies at the twiddle memory, 11 mV on ``VDD``.
+In release 1.1 the worst node of the routed top lay at the twiddle memory, 11 mV
+on ``VDD``. It was not located again on 1.2.
 
 Layout
 ------

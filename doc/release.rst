@@ -13,6 +13,14 @@ that commit and its figures.
      - Commit
      - Run record
      - What it changes
+   * - 1.2
+     - ac8361a
+     - "Release 1.2"
+     - Signed off. Same RTL, constraints and interface as 1.0. The pins come from the 1.0 pin tables, the flow
+       extracts as sign-off does, hold buffers that the routed design does
+       not need are trimmed (top 2,191, partition 143), and each partition's
+       core_clk leaf shares a trunk driver with its capture region. Setup at
+       SS +12.3 ps (partition) and +12.1 ps (top), power 112.2 mW.
    * - 1.1
      - dcd70dc
      - "Release 1.1"
@@ -28,16 +36,14 @@ that commit and its figures.
      - "Release 1.0"
      - First release.
 
-Release 1.1 and the hand-off
-----------------------------
+Which release to integrate
+--------------------------
 
-Do not integrate release 1.1. Its pins are no longer where the 1.0 pin tables
-put them, so ``make handoff`` stops on the pin order, and flat timing across
-the hierarchy misses setup at SS inside the partitions. The bus stages' clock
-latency of 1.1 stays within 10 ps of 1.0's range at each corner (SS 473.1 to
-479.7 ps, FF 264.7 to 270.7 ps), and its power is 112.1 mW (160.1 mA per
-rail at 0.70 V). Integrate release 1.0, whose views the rest of this note
-describes.
+Integrate release 1.2. Its pins are where the 1.0 pin tables put them,
+and the bus stages' clock latency stays within 10 ps of 1.0's range at each
+corner (SS 458.7 to 478.3 ps, FF 259.3 to 272.9 ps, late derate, trunk plan).
+Its power is 112.2 mW on the workload (160.3 mA per rail at 0.70 V). Do not
+integrate release 1.1, whose pins moved and whose flat timing misses setup.
 
 What the hand-off holds
 -----------------------
@@ -101,14 +107,13 @@ What was not checked, and known limits
   memory paths again at SS and FF and read the power again.
 - LVS traces metal and vias to the cell pins and extracts no device, because
   the kit has no LVS deck.
-- DRC ran on samples of 10 um windows. For 1.1 see the run record for the
-  draws and the share of each level's windows that they covered.
+- DRC ran on samples of windows of at most 10 um. On the 1.2 GDS the draws
+  covered 97% of the partition's windows and 34.5% of the top's, with no
+  violation; the top's windows without top-level cells are seldom drawn.
 - Antennas are not checked, because the kit has no antenna rules.
 - Glitch power is left out, and the synchronizers are simulated without
   metastability.
 - There is no scan compression: the 26 chains come straight to the top's
   ports, the longest of 2,161 flops. There is no memory self-test.
-- Release 1.1 meets sign-off at the top with +5.3 ps of setup at SS, under the
-  release's own target of +10 ps, on a long bus crossing.
 - Five mutants survive every test, each with its reason in the verification
   plan.

@@ -256,3 +256,58 @@ memories' typical-only timing views are estimates.
      - 0
      - 50,144
      - 10,838
+   * - `Release 1.2 <2026-12-24-release-1.2.rst>`_, first release run
+     - ed1cfb5
+     - tdoa_panel
+     - SIGNOFF FAIL in record only (wire length 3.2% over the 1.1 record); run stopped
+     - +12.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 25,684
+     - 4,972
+   * - `Release 1.2 <2026-12-24-release-1.2.rst>`_, validation build
+     - ed1cfb5
+     - tdoa_panel
+     - SIGNOFF PASS (record written, not compared)
+     - +12.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 25,684
+     - 4,972
+   * - `Release 1.2 <2026-12-24-release-1.2.rst>`_, validation build
+     - ed1cfb5
+     - tdoa_top
+     - SIGNOFF PASS (record written, not compared)
+     - +12.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 49,893
+     - 10,696
+   * - `Release 1.2 <2026-12-24-release-1.2.rst>`_
+     - ac8361a
+     - tdoa_panel
+     - SIGNOFF PASS
+     - +12.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 25,684
+     - 4,972
+   * - `Release 1.2 <2026-12-24-release-1.2.rst>`_
+     - ac8361a
+     - tdoa_top
+     - SIGNOFF PASS; make signoff passed every check (4,888 s)
+     - +12.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 49,893
+     - 10,696
