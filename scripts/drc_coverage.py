@@ -10,7 +10,7 @@ import sys
 
 import klayout.db as kdb
 
-# GDS layers of the kit's vias, V0 to V9
+# GDS layers of the kit's vias, V0 to V8
 VIA_LAYERS = {18, 21, 25, 35, 45, 55, 65, 75, 85}
 
 
@@ -75,6 +75,7 @@ def main():
     union = set()
     total = None
     die = None
+    grid = None
     for name in args.runs:
         run = pathlib.Path(name)
         drawn, windows, status = drawn_counts(run)
@@ -94,6 +95,7 @@ def main():
         if total is None:
             total = windows
             die = (box.width(), box.height())
+            grid = (columns, rows)
         elif total != windows:
             fail(f"{run} has {windows} windows on its die, the runs before {total}: not one level")
         pitch_x = box.width() / columns
@@ -109,7 +111,7 @@ def main():
     print(f"drc coverage: {len(args.runs)} runs cover {len(union)} of {total} windows ({share:.1f}%) "
           f"of the {die[0]:.3f} x {die[1]:.3f} um die, placed by the box of each window's vias")
     if args.missing:
-        missing = sorted({(column, row) for column in range(columns) for row in range(rows)} - union)
+        missing = sorted({(column, row) for column in range(grid[0]) for row in range(grid[1])} - union)
         pathlib.Path(args.missing).write_text("".join(f"{column} {row}\n" for column, row in missing))
         print(f"drc coverage: wrote the {len(missing)} windows that no run covers to {args.missing}")
     if args.require is not None and share < args.require:
