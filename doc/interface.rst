@@ -12,6 +12,14 @@ the loopback response of every chain and keeps the result for later soundings.
 This page gives everything that can be seen at the ports and in the registers.
 Internal formats are given in the specification, section Arithmetic.
 
+This page describes release 1.3. Release 1.3 is ECO 1 on release 1.2: it adds
+the descriptor's ``floor`` field, the sounding report's ``weak`` flag and a new
+``ID`` value, and changes nothing else that can be seen at the ports. The
+sources in ``rtl/`` are those of release 1.2, which read the ``floor`` bits as
+reserved, ignore them and always report ``weak`` as 0; the 1.3 sources are
+the patches in ``eco/`` applied to a copy (section Releases of the
+specification). A field marked "from 1.3" below is absent from a 1.2 part.
+
 Clocks and resets
 -----------------
 
@@ -235,8 +243,10 @@ A descriptor is three 64-bit beats with ``desc_tlast`` on the third.
      - ``tag``
      - Returned in every report of the occasion
    * - 63:48
-     - reserved
-     - Write 0
+     - ``floor``
+     - From 1.3 (ECO 1): weak-report floor, unsigned, compared with each
+       sounding report's ``peak`` field. Release 1.2 reads these bits as
+       reserved (write 0) and ignores them.
 
 .. list-table:: Beats 1 and 2
    :header-rows: 1
@@ -263,6 +273,12 @@ beat. The sequence terms describe the phase of the sounding sequence itself at
 the kept elements (phase ``seq_phase + k * seq_step + seq_second * k(k-1)/2``),
 and are removed together with each chain's calibrated terms.
 
+``threshold``, ``tag`` and ``floor`` are taken with the descriptor and hold for
+the whole occasion. ``floor`` is used only by a sounding: a calibration ignores
+it. A ``floor`` of 0 marks no report as weak, so software that writes 0 to the
+reserved bits, as this interface asks, never sees ``weak``, and no other report
+bit changes for it.
+
 A descriptor must be fully accepted at least 256 core cycles (the lead time)
 before the first beat of the armed symbol reaches any panel. A panel on which
 the armed symbol has already begun when the arm reaches it answers late at
@@ -270,7 +286,8 @@ once.
 
 A descriptor of kind 2 or 3, or one whose ``tlast`` is not on its third beat,
 starts no occasion. It is answered by a single report beat with the descriptor's
-tag, the error flag set, every other flag clear and ``rpt_tlast`` high.
+tag, the error flag set, every other flag clear (``weak`` too, whatever its
+``floor``) and ``rpt_tlast`` high.
 
 ``desc_tready`` is high only when the twiddle table is loaded, ``CONTROL.enable``
 is 1, no occasion is in progress and the core domain is out of reset. A
@@ -317,7 +334,11 @@ Reports
      - ``span``
      - The panel has no calibration, or the sounding's elements lie outside
        its calibrated span. The delay is still reported.
-   * - 31:26
+   * - 26
+     - ``weak``
+     - From 1.3 (ECO 1): ``error`` is clear and ``peak`` is below the
+       descriptor's ``floor``. 0 in release 1.2.
+   * - 31:27
      - reserved
      - 0
    * - 47:32
@@ -330,6 +351,14 @@ Reports
 
 One profile bin is 1 / (256 x comb x subcarrier spacing) of delay. Where
 ``error`` is set, ``delay`` and ``peak`` are not defined.
+
+``weak`` is 1 when the panel's report has ``error`` clear and its ``peak``
+field is below ``floor`` (unsigned, ``peak < floor``), and 0 otherwise: a
+report with ``error`` set is never weak, and ``peak`` equal to ``floor`` is not
+weak. ``weak`` does not set ``error``, which stays the OR of bits 24:20,
+``span`` does not clear it, and ``delay`` and ``peak`` are reported as without
+it. A weak report is not counted as an error in ``OCCASIONS``, and
+``OCCASIONS`` and ``LAST_CYCLES`` count as before.
 
 .. list-table:: Calibration report beat (one per chain, panel-major)
    :header-rows: 1
@@ -354,7 +383,8 @@ One profile bin is 1 / (256 x comb x subcarrier spacing) of delay. Where
      - ``late``, ``short``, ``reset``, ``timeout``, ``overflow``, as above
    * - 26:25
      - ``chain``
-     - Chain number within the panel
+     - Chain number within the panel (unchanged in 1.3: a calibration has no
+       ``weak`` flag)
    * - 27
      - reserved
      - 0
@@ -451,8 +481,11 @@ set.
    * - 0
      - ``ID``
      - read
-     - 0x7D0A0100
-     - Block identifier and version
+     - 0x7D0A0101
+     - Block identifier and version: bits 31:16 the block (0x7D0A), bits
+       15:8 the node (0x01, the top), bits 7:0 the version of the function:
+       0x01 from release 1.3 (ECO 1), which applies ``floor``; 0x00 in
+       releases 1.0 to 1.2, which ignore it
    * - 1
      - ``CONTROL``
      - read, write
@@ -533,20 +566,34 @@ Where requests meet
    * - A ring read during an occasion
      - Returns a copy at most eight ``ring_clk`` cycles old
    * - ``pnl_rst_nN`` during a capture
-     - Panel n's report has the ``reset`` flag. The others are not affected.
+     - Panel n's report has the ``reset`` flag, and from 1.3 ``weak`` clear.
+       The others are not affected.
    * - ``core_rst_n`` during an occasion
      - The occasion is abandoned with no report. Beats taken before the
        synchronized reset asserted stay taken. No beat is taken or offered
        from then until the twiddle table is loaded again.
    * - A panel FIFO is full
      - The element is dropped and counted, and the panel's report has the
-       ``overflow`` flag. With the clocks in their stated ranges this does not
+       ``overflow`` flag (and from 1.3 ``weak`` clear). With the clocks in their stated ranges this does not
        happen.
    * - A panel FIFO is empty
      - The read side waits; the capture of that panel waits for it or for the
        time-out
    * - ``rpt_tready`` low
      - The report waits. The occasion ends only after its last beat is taken.
+   * - A sounding panel's report has ``late``, ``short``, ``reset``,
+       ``timeout`` or ``overflow`` (from 1.3)
+     - ``error`` is set and ``weak`` is clear, whatever the ``floor``
+   * - A descriptor with a nonzero ``floor`` is refused (kind 2 or 3, or
+       ``tlast`` not on its third beat) (from 1.3)
+     - The single report beat has ``error`` set and ``weak`` clear
+   * - A calibration descriptor with a nonzero ``floor`` (from 1.3)
+     - ``floor`` is ignored; the calibration reports are those of a
+       ``floor`` of 0
+   * - ``core_rst_n`` during an occasion with a nonzero ``floor`` (from 1.3)
+     - The occasion is abandoned with no report, as above. The next
+       descriptor brings its own ``floor``: one with ``floor`` 0 has no weak
+       report
    * - A panel answers late, short or by time-out in a calibration
      - That panel's four chains keep their earlier terms and span
    * - ``pnl_rst_nN`` after panel n's calibration capture ended, while the

@@ -207,6 +207,23 @@ The threshold is ``T = (peak * threshold) >> 8``. The window position w (0 to
 
 ``trunc`` rounds toward zero.
 
+Weak report
+~~~~~~~~~~~
+
+From release 1.3 (ECO 1), the sequencer takes the descriptor's ``floor``
+(beat 0, bits 63:48) with ``threshold`` and ``tag`` in its idle state and holds
+it for the occasion. For a sounding report of panel p::
+
+    peak_field = peak(p) >> 16                 bits 63:48 of the report
+    weak = 1 if error(p) == 0 and peak_field < floor, else 0
+    error(p) = late | short | reset | timeout | overflow
+
+``weak`` is bit 26 of the report. It changes no other field, and ``error``
+does not include it. A calibration report and the single report of a refused
+descriptor have no ``weak``: their bit 26 is as in release 1.2 (the chain
+number's high bit, and 0). Release 1.2 reads ``floor`` as reserved and
+reports bit 26 as 0.
+
 Vectoring CORDIC
 ~~~~~~~~~~~~~~~~
 
@@ -347,3 +364,15 @@ the rotators, late and short entries included, so a capture that the
 sequencer cuts short pushes nothing after its disarm, and a re-arm within the
 rotator's latency of a late answer loses that answer's entry (it is still
 counted in ``PANEL_COUNTS``).
+
+Releases
+--------
+
+Release 1.2 is frozen: its RTL in ``rtl/``, the constraints and the layout
+scripts rebuild it exactly, with views equal to its hand-off manifest. Later
+changes to the function are made as ECOs on the routed 1.2 database. ECO 1
+(release 1.3) adds the ``floor`` field and the ``weak`` flag (section Weak
+report) and sets the top's ``ID`` to 0x7D0A0101; the partition is unchanged.
+Its RTL, reference model, testbench and case changes are patches in ``eco/``,
+which the build applies to a copy of the sources, never to the checkout. Both
+the frozen 1.2 sources and the patched copy build and pass their own benches.
