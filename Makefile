@@ -151,8 +151,11 @@ synth: $(addsuffix -synth,$(LEVELS))
 ci-flow: tdoa_panel-equivalence
 
 # Every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks of what the command does not measure. Every step
-# runs, and the target fails if any of them failed.
+# project's own checks of what the command does not measure. Release 1.2 is
+# rebuilt and its views are compared with its manifest; ECO 1 then starts
+# from the finished 1.2 top. The sign-off of the 1.2 top runs beside the ECO
+# and its sign-off, with half the threads each. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_CHECKS := \
   "python3 scripts/check_floorplan.py tdoa_panel" \
   "python3 scripts/check_floorplan.py tdoa_top" \
@@ -162,18 +165,29 @@ SIGNOFF_CHECKS := \
   "$(MAKE) --no-print-directory pin-order-check" \
   "$(MAKE) --no-print-directory flat-timing" \
   "python3 scripts/ir_total.py --build $(BUILD_ROOT)" \
-  "$(MAKE) --no-print-directory tdoa_top-final-equivalence"
+  "$(MAKE) --no-print-directory tdoa_top-final-equivalence" \
+  "$(MAKE) --no-print-directory release-1.2-views"
+SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory $$level-finish || status=1; \
-	  signoff run -j $(THREADS) signoff/$$level.toml || status=1; \
-	done; \
+	$(MAKE) --no-print-directory tdoa_panel-finish || status=1; \
+	signoff run -j $(THREADS) signoff/tdoa_panel.toml || status=1; \
+	$(MAKE) --no-print-directory tdoa_top-finish || status=1; \
+	mkdir -p $(BUILD_ROOT)/signoff-logs; \
+	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top.toml > $(BUILD_ROOT)/signoff-logs/tdoa_top.log 2>&1 & top=$$!; \
+	{ $(MAKE) --no-print-directory eco1 && signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top_eco1.toml; } \
+	  > $(BUILD_ROOT)/signoff-logs/tdoa_top_eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; \
+	cat $(BUILD_ROOT)/signoff-logs/tdoa_top.log; \
+	wait $$eco || status=1; \
+	cat $(BUILD_ROOT)/signoff-logs/tdoa_top_eco1.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== signoff: $$check"; \
 	  eval $$check || { echo "signoff: FAIL in $$check"; status=1; }; \
 	done; \
+	echo "== signoff: project checks of the ECO'd top"; \
+	$(MAKE) --no-print-directory eco1-checks || { echo "signoff: FAIL in the checks of the ECO'd top"; status=1; }; \
 	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \
 	exit $$status
 
@@ -192,13 +206,18 @@ clean:
 HANDOFF_ROOT ?= $(BUILD_ROOT)/handoff
 HANDOFF_MODES := func shift
 
+# The release's views come from the ECO's folder, whose partition is the 1.2 build.
+# HANDOFF_SOURCE=$(BUILD_ROOT) writes the views of release 1.2.
+HANDOFF_SOURCE ?= $(BUILD_ROOT)/eco1
+
 .PHONY: handoff
 handoff:
 	@status=0; \
-	$(MAKE) --no-print-directory trunk-plan || status=1; \
+	$(MAKE) --no-print-directory trunk-plan TRUNK_BUILD=$(HANDOFF_SOURCE)/tdoa_top \
+	  TRUNK_PLAN=$(HANDOFF_SOURCE)/tdoa_top/trunk_plan.txt || status=1; \
 	for level in $(LEVELS); do \
-	  echo "== $$level: hand-off views"; \
-	  build=$(BUILD_ROOT)/$$level; \
+	  echo "== $$level: hand-off views from $(HANDOFF_SOURCE)"; \
+	  build=$(HANDOFF_SOURCE)/$$level; \
 	  out=$(HANDOFF_ROOT)/$$level; \
 	  rm -rf $$out && mkdir -p $$out; \
 	  views="final.odb:$$level.odb final.def:$$level.def final.gds:$$level.gds $$level.lef:$$level.lef \
@@ -212,7 +231,7 @@ handoff:
 	      echo "handoff: $$level is missing $$build/$${pair%%:*}"; status=1; \
 	    fi; \
 	  done; \
-	  if python3 scripts/pin_order.py --build $(BUILD_ROOT) --check $$level; then \
+	  if python3 scripts/pin_order.py --build $(HANDOFF_SOURCE) --check $$level; then \
 	    cp doc/$${level}_pins.csv $$out/; \
 	  else \
 	    echo "handoff: $$level is missing a pin order that matches the layout in doc/$${level}_pins.csv"; status=1; \
@@ -225,7 +244,7 @@ handoff:
 	        { tail -5 $$log; echo "handoff: $$level is missing $$level.$$mode.$$corner.sdc"; status=1; }; \
 	    done; \
 	  done; \
-	  if python3 scripts/scan_chains.py --build $(BUILD_ROOT) --sdc $$out/$$level.shift.SS.sdc $$level; then \
+	  if python3 scripts/scan_chains.py --build $(HANDOFF_SOURCE) --sdc $$out/$$level.shift.SS.sdc $$level; then \
 	    cp $$build/scan_chains.txt $$out/$${level}_scan_chains.txt; \
 	  else \
 	    echo "handoff: $$level is missing $${level}_scan_chains.txt"; status=1; \
@@ -234,7 +253,7 @@ handoff:
 	for level in $(LEVELS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(CORNERS); do \
-	      log=$(BUILD_ROOT)/$$level/handoff_load_$${mode}_$$corner.log; \
+	      log=$(HANDOFF_SOURCE)/$$level/handoff_load_$${mode}_$$corner.log; \
 	      LEVEL=$$level HANDOFF=$(HANDOFF_ROOT) MODE=$$mode CORNER=$$corner \
 	        $(PNR) scripts/handoff_load.tcl > $$log 2>&1 || status=1; \
 	      grep "^handoff load: " $$log || { tail -5 $$log; echo "handoff: no load summary in $$log"; status=1; }; \
@@ -248,11 +267,20 @@ handoff:
 	  ( cd $(HANDOFF_ROOT) && \
 	    { echo "# Written by the handoff target of the Makefile"; \
 	      echo "# commit $$commit"; \
+	      echo "# views of $(HANDOFF_SOURCE)"; \
 	      find $(LEVELS) -type f | sort | xargs sha256sum; } > MANIFEST ) || status=1; \
 	fi; \
 	[ $$status = 0 ] && echo "handoff: views of every level in $(HANDOFF_ROOT), MANIFEST of commit $$commit" || \
 	  echo "handoff: FAIL, no MANIFEST written"; \
 	exit $$status
+
+# Release 1.2 rebuilt from the frozen sources, its views against the 1.2 manifest
+# The extractor dates each SPEF, so those compare without their date line.
+.PHONY: release-1.2-views
+release-1.2-views:
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(BUILD_ROOT) HANDOFF_ROOT=$(BUILD_ROOT)/handoff-1.2
+	python3 scripts/manifest_check.py $(BUILD_ROOT)/handoff-1.2 --manifest runs/release-1.2.MANIFEST \
+	  --undated runs/release-1.2-spef.sha256
 
 # Four-state reset simulation and scan flush
 .PHONY: fourstate scan-flush
@@ -276,8 +304,10 @@ scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
 # Pin order and trunk plan
 # Both read what the last build left, so build the levels first. The trunk plan reads one corner
 # per session, and the FF session writes the table from both. TRUNK_PLAN=runs/trunk_plan.txt
-# writes the committed copy.
-TRUNK_PLAN ?= $(BUILD_ROOT)/tdoa_top/trunk_plan.txt
+# writes the committed copy, and BUS_WINDOW="SS low high FF low high" holds the bus stages' flop
+# latency to a window in ps.
+TRUNK_BUILD ?= $(BUILD_ROOT)/tdoa_top
+TRUNK_PLAN ?= $(TRUNK_BUILD)/trunk_plan.txt
 
 .PHONY: pin-order pin-order-check trunk-plan
 pin-order:
@@ -287,16 +317,17 @@ pin-order-check:
 	python3 scripts/pin_order.py --build $(BUILD_ROOT) --check $(LEVELS)
 
 trunk-plan:
-	@rm -f $(BUILD_ROOT)/tdoa_top/trunk_plan_SS.dict $(BUILD_ROOT)/tdoa_top/trunk_plan_FF.dict
+	@rm -f $(TRUNK_BUILD)/trunk_plan_SS.dict $(TRUNK_BUILD)/trunk_plan_FF.dict
 	@for corner in SS FF; do \
-	  echo "== tdoa_top: trunk plan at $$corner"; \
-	  log=$(BUILD_ROOT)/tdoa_top/trunk_plan_$$corner.log; \
-	  TOP_BUILD=$(BUILD_ROOT)/tdoa_top PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel CORNER=$$corner TRUNK_PLAN=$(TRUNK_PLAN) \
+	  echo "== tdoa_top: trunk plan at $$corner from $(TRUNK_BUILD)"; \
+	  log=$(TRUNK_BUILD)/trunk_plan_$$corner.log; \
+	  TOP_BUILD=$(TRUNK_BUILD) PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel CORNER=$$corner TRUNK_PLAN=$(TRUNK_PLAN) \
+	    $(if $(BUS_WINDOW),BUS_WINDOW="$(BUS_WINDOW)") \
 	    $(PNR) scripts/trunk_plan.tcl > $$log 2>&1; status=$$?; \
 	  grep "^trunk plan:" $$log; \
 	  [ $$status = 0 ] || exit 1; \
 	done; \
-	grep -q "^trunk plan: PASS" $(BUILD_ROOT)/tdoa_top/trunk_plan_FF.log
+	grep -q "^trunk plan: PASS" $(TRUNK_BUILD)/trunk_plan_FF.log
 
 # Worst paths by clock and mode
 # Each level is read with its own SPEF, the top with the partition's timing view, and the flat top
@@ -464,3 +495,6 @@ hold-causes:
 	  grep -q "^hold causes: done" $$log || { grep "^hold causes: FAIL" $$log || tail -5 $$log; status=1; }; \
 	done; \
 	exit $$status
+
+# ECO 1 (release 1.3) on the routed 1.2 top
+include eco/eco1.mk

@@ -34,12 +34,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, both levels together")
+    parser.add_argument("--top-signoff", default="tdoa_top", help="sign-off run of the top, such as an ECO's")
     arguments = parser.parse_args()
 
     # Read each level's drop
     levels = {}
     for level in LEVELS:
-        path = Path(arguments.build) / "signoff" / level / "report.json"
+        run = arguments.top_signoff if level == "tdoa_top" else level
+        path = Path(arguments.build) / "signoff" / run / "report.json"
         if not path.exists():
             sys.exit(f"ir total: {path} is missing; run the level's sign-off first")
         levels[level] = rail_drops(path)

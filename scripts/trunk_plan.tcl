@@ -737,4 +737,27 @@ foreach {stage label} {1 "1 (bus_in)" 2 "2 (bus_out)" both "both"} {
 }
 close $out
 puts "trunk plan: wrote $plan_path"
+
+# Hold the bus stages to a window of flop latency, where one is given per corner
+# BUS_WINDOW lists a corner, its lowest and its highest latency in ps, for each corner checked.
+if {[info exists ::env(BUS_WINDOW)]} {
+  set misses {}
+  foreach {each low_limit high_limit} $::env(BUS_WINDOW) {
+    if {![dict exists $records $each]} {
+      fail "no $each record for the bus window"
+    }
+    foreach stage {1 2} {
+      lassign [dict get $records $each bus $stage] count low high
+      set verdict [expr {$low >= $low_limit && $high <= $high_limit ? "within" : "OUTSIDE"}]
+      puts [format "trunk plan: bus stage %s at %s %.1f to %.1f ps, window %.1f to %.1f ps: %s" \
+        $stage $each $low $high $low_limit $high_limit $verdict]
+      if {$verdict ne "within"} {
+        lappend misses "stage $stage at $each"
+      }
+    }
+  }
+  if {[llength $misses] > 0} {
+    fail "bus stage latency outside its window: [join $misses {, }]"
+  }
+}
 puts "trunk plan: PASS"
