@@ -260,3 +260,13 @@ eco1-checks:
 	done; \
 	[ $$status = 0 ] && echo "eco1 checks: every check passed" || echo "eco1 checks: FAIL"; \
 	exit $$status
+
+# Layout picture of the ECO'd top with the ECO's cells ringed
+.PHONY: eco1-image
+eco1-image: | $(ECO1_TOP)/finish.odb
+	LEVEL=tdoa_top BUILD=$(ECO1_TOP) DRAWING=$(ECO1_TOP)/layout_image.tsv MARK=$(ECO1_TOP)/eco_cells.txt \
+	  $(PNR) scripts/layout_image.tcl > $(ECO1_TOP)/image.log 2>&1 || { tail -20 $(ECO1_TOP)/image.log; exit 1; }
+	DRAWING=$(ECO1_TOP)/layout_image.tsv IMAGE=runs/tdoa_top_eco1_layout.png WIDTH=2000 \
+	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py >> $(ECO1_TOP)/image.log 2>&1 || \
+	  { tail -20 $(ECO1_TOP)/image.log; exit 1; }
+	grep "^layout image: \(wrote\|.*marked\)" $(ECO1_TOP)/image.log

@@ -513,6 +513,8 @@ def main():
             fail(f"new register {name} has no --beside rule")
         if beside[name] not in routed.cells:
             fail(f"register {beside[name]} named beside {name} is not in the routed netlist")
+        if beside[name] not in new.cells or new.cells[beside[name]][1].get("CLK") != new.cells[name][1].get("CLK"):
+            fail(f"{name} and {beside[name]} have other clocks in the patched netlist, so one cannot clock the other")
 
     # Stitch the new flops into the shortest chains of their clock
     scan = ScanNetlist(arguments.routed, arguments.top)
@@ -528,17 +530,43 @@ def main():
         fail(f"no chain of {arguments.chain_clock} at this level")
     lengths = {index: len(flops) for index, flops in chains.items()}
     log("chains of " + arguments.chain_clock + ": " + ", ".join(f"{index} ({length})" for index, length in lengths.items()))
+    # Each new flop goes between two flops of the chain, best both on its own clock leaf, else both
+    # on ungated leaves, so that no shift hop joins a gated leaf to the new flop's ungated one
+    def gated(flop):
+        net = routed.cells[flop][1]["CLK"]
+        seen = set()
+        while net in routed.driver and net not in seen:
+            seen.add(net)
+            cell, _ = routed.driver[net]
+            master, connections = routed.cells[cell]
+            if master.startswith("ICG"):
+                return True
+            if not master.startswith(("BUF", "INV", "HB")):
+                return False
+            net = connections["A"]
+        return False
+
     stitches = []
     for name in added:
         index = min(lengths, key=lambda key: (lengths[key], key))
         sibling = beside[name]
         sibling_clock = routed.cells[sibling][1]["CLK"]
         origin = locations[sibling]
-        candidates = [flop for flop in chains[index] if flop not in [stitch[2] for stitch in stitches]]
-        candidates.sort(key=lambda flop: (routed.cells[flop][1]["CLK"] != sibling_clock,
-                                          abs(locations[flop][0] - origin[0]) + abs(locations[flop][1] - origin[1]),
-                                          flop))
-        following = candidates[0]
+        used = {stitch[2] for stitch in stitches}
+        order = chains[index]
+        candidates = []
+        for position, flop in enumerate(order):
+            if flop in used or position == 0:
+                continue
+            previous = order[position - 1]
+            pair = (previous, flop)
+            same_leaf = all(routed.cells[item][1]["CLK"] == sibling_clock for item in pair)
+            ungated = not any(gated(item) for item in pair)
+            distance = max(abs(locations[item][0] - origin[0]) + abs(locations[item][1] - origin[1]) for item in pair)
+            candidates.append((not same_leaf, not ungated, distance, flop))
+        if not candidates:
+            fail(f"chain {index} has no place for {name}")
+        following = min(candidates)[3]
         stitches.append((name, index, following))
         lengths[index] += 1
     log("chains after: " + ", ".join(f"{index} ({length})" for index, length in lengths.items()))

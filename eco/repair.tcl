@@ -15,8 +15,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Record the cells and their masters before the repair
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] "[$inst getLocation] [$inst getOrient]"
 }
 
 # Take the fill out, which the end of the repair places again
@@ -119,12 +121,39 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$setup_repair_options
 release_all
 
-# Hold is repaired to 1 ps, under the start's worst hold slack of 1.9 ps at FF, so that no start
-# endpoint is touched. The delay cells are free for this repair alone.
-set eco_hold_margin 1
+# Repair hold to the flow's margin at the endpoints that the change took under it
+# Endpoints that were under the margin at the start stay as they were. The delay cells are free
+# for this repair alone.
+set start_hold {}
+foreach name [split [string trim [exec cat $build/start_hold.txt]] "\n"] {
+  dict set start_hold $name 1
+}
+set hold_cells_free {}
+set hold_nets_free {}
+set broken 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+                -endpoint_path_count 1 -scenes FF] {
+  if {[dict exists $start_hold [get_full_name [get_property $path endpoint]]]} continue
+  incr broken
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set hold_nets_free [[$iterm getNet] getName] 1
+    }
+    if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      dict set hold_cells_free [$inst getName] 1
+    }
+  }
+}
+puts "repair: $broken endpoints under the hold margin that were not at the start"
+hold_all_but $hold_cells_free $hold_nets_free
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
+release_all
 
 # Legalize with every cell locked that was there before and kept its size
 set status {}
@@ -141,20 +170,36 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set locations {}
-foreach name $resized {
-  dict set locations $name [[$block findInst $name] getLocation]
-}
 detailed_placement
 foreach name [dict keys $status] {
   [$block findInst $name] setPlacementStatus [dict get $status $name]
 }
-foreach name $resized {
-  if {[[$block findInst $name] getLocation] ne [dict get $locations $name]} {
-    puts "repair: resized cell $name moved"
+foreach name [dict keys $places] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && "[$inst getLocation] [$inst getOrient]" ne [dict get $places $name]} {
+    puts "repair: $name ([dict get $masters $name] to [[$inst getMaster] getName]) moved from [dict get $places $name]"
   }
 }
 puts "repair: [llength $resized] cells resized"
+
+# List the cells of the ECO: those of the netlist patch, those that the repair added, and the
+# start cells that it resized
+set listing [open $build/eco_cells.txt w]
+foreach name $eco_cell_names {
+  puts $listing "patch $name"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    puts $listing "repair $name"
+  }
+}
+foreach name $resized {
+  if {[lsearch -exact $eco_cell_names $name] < 0} {
+    puts $listing "resized $name"
+  }
+}
+close $listing
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/repair_congestion.rpt
 detailed_route -output_drc $build/repair_drc.rpt

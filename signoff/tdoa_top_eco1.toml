@@ -12,8 +12,17 @@ gds = "build/eco1/tdoa_top/final.gds"
 [frozen]
 start = "build/tdoa_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the floor flops and the cells of the changed cones, and sweeps the cells that these cones replace"
+except = [
+  # the 16 new floor flops, clocked on the leaves of the tag flops beside them
+  "u_sequencer.floor*",
+  # the old cones of rpt_tdata[26] and read_value[0], which nothing reads after the patch
+  "_068529_", "_068535_", "_078084_", "_081507_", "_081508_", "_081509_",
+  "load_slew28491", "load_slew28494",
+  # inverters on the report's panel select, upsized by the repair for the new comparator's load,
+  # which no longer fit their start places
+  "_062126_", "_062128_",
+]
+reason = "ECO 1 adds the floor flops, sweeps the cells of the two replaced cones and upsizes two inverters of the report's panel select for the new load; the new cells, the repair's buffers and the fill are not start cells"
 
 [[mode]]
 name = "func"
@@ -127,4 +136,12 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/weak_without_error_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/weak_from_capture_flags.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/weak_compares_15_bits.patch"
 fails = "bench"
