@@ -37,6 +37,8 @@ UNIT_COLORS = {
 OTHER_UNIT = "#ced4da"
 PIN_COLORS = ["#4dabf7", "#ff8787", "#ffd43b", "#69db7c", "#da77f2", "#3bc9db", "#ffa94d", "#f783ac"]
 OTHER_PIN = "#dee2e6"
+MARK_COLORS = {"patch": "#ff4dd2", "repair": "#69db7c", "resized": "#ffa94d"}
+MARK_TEXT = {"patch": "ECO cells", "repair": "ECO repair cells", "resized": "resized by the ECO"}
 
 
 def color(name, alpha=255):
@@ -82,7 +84,7 @@ def interface(pin):
 
 def read_drawing(path):
     design = {"macros": [], "regions": [], "gates": [], "stages": [], "trunk": [], "wires": [],
-              "cells": [], "pins": []}
+              "cells": [], "pins": [], "marks": []}
     with open(path) as stream:
         for line in stream:
             if line.startswith("#"):
@@ -109,6 +111,10 @@ def read_drawing(path):
                 design["cells"].append((tuple(float(value) for value in fields[1:5]), fields[5], fields[6]))
             elif kind == "pin":
                 design["pins"].append((fields[1], tuple(float(value) for value in fields[2:6])))
+            elif kind == "mark":
+                if fields[1] not in MARK_COLORS:
+                    raise ValueError(f"unknown mark {fields[1]} in {path}")
+                design["marks"].append((fields[1], tuple(float(value) for value in fields[3:7])))
             else:
                 raise ValueError(f"unknown record {kind} in {path}")
     for kind in ("level", "die", "core"):
@@ -196,6 +202,10 @@ class Picture:
             entries.append(("gated registers, their box and clock gate", "region", REGION_COLORS[0]))
         if design["trunk"]:
             entries.append(("core_clk trunk cells", "trunk", TRUNK))
+        for kind in MARK_COLORS:
+            count = sum(1 for mark, _ in design["marks"] if mark == kind)
+            if count:
+                entries.append((f"{MARK_TEXT[kind]} ({count})", "mark", MARK_COLORS[kind]))
         for key in self.interfaces:
             entries.append((f"{key}_* pins", "pin", self.pin_color[key]))
         if self.other_pins:
@@ -514,6 +524,14 @@ class Picture:
         for kind, coordinates in design["trunk"]:
             self.marker(painter, *self.point(*centre(coordinates)), self.font_size * sizes.get(kind, 0.25), TRUNK)
 
+        # Ring the marked cells, which are too small to see at this scale
+        for kind, coordinates in design["marks"]:
+            x, y = self.point(*centre(coordinates))
+            painter.setPen(pen(MARK_COLORS[kind], line))
+            painter.setBrush(pya.Qt.NoBrush)
+            radius = self.font_size * 0.3
+            painter.drawEllipse(pya.QRectF(x - radius, y - radius, 2 * radius, 2 * radius))
+
         # Draw the pins as ticks outside the die edge
         clock_pins = []
         die = self.die
@@ -557,6 +575,11 @@ class Picture:
                 elif kind == "region":
                     self.outline(painter, box, entry_color, line, pya.Qt.DashLine)
                     self.marker(painter, middle, y, self.font_size * 0.55, entry_color, round_marker=True)
+                elif kind == "mark":
+                    painter.setPen(pen(entry_color, line))
+                    painter.setBrush(pya.Qt.NoBrush)
+                    radius = self.font_size * 0.3
+                    painter.drawEllipse(pya.QRectF(middle - radius, y - radius, 2 * radius, 2 * radius))
                 elif kind == "trunk":
                     painter.setPen(pen(TRUNK, line * 0.7))
                     painter.drawLine(pya.QLineF(box[0], y, box[2], y))

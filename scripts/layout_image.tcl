@@ -237,6 +237,25 @@ dict for {unit count} $counts {
   }
 }
 
+# Mark the cells that a list names, such as an ECO's, by the kind that the list gives
+if {[info exists ::env(MARK)]} {
+  set listing [open $::env(MARK)]
+  set marked 0
+  foreach line [split [read $listing] "\n"] {
+    if {[llength $line] != 2} continue
+    lassign $line kind name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "layout image: FAIL, $name of $::env(MARK) is not in the design"
+      exit 1
+    }
+    record mark $kind $name {*}[microns [$inst getBBox]]
+    incr marked
+  }
+  close $listing
+  puts "layout image: $marked cells marked from $::env(MARK)"
+}
+
 # List the pins
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
