@@ -10,7 +10,8 @@ reading for test, and rows R19 to R22 come from a review of its change by a
 reviewer who worked from the requirements and the changed plan alone. Rows
 R23 to R29 come from a review of release 1.2's change to the clock trunk, the
 pair drivers, by a reviewer who worked from the specification and the change
-alone.
+alone. Rows E1 to E7 come from the review of the plan of ECO 1 (release 1.3),
+before the ECO was made.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,70 @@ alone.
        tap, a pair table gives each pair's shared pads, and the clock tree log
        gives own and shared pads apart.
      - Trunk plan and clock tree stage log
+   * - E1
+     - high
+     - The sequencer loads ``threshold`` and ``tag`` in its idle state, where
+       every regional ``core_clk`` gate is closed. ``floor`` registers on a
+       gated leaf would never load, and ``weak`` would compare against an
+       unknown value. The scan flush opens every gate and would not show it.
+     - Each ``floor`` flop is clocked from the clock net of the ``tag`` flop
+       of its bit, on the ungated ``ctrl2`` leaf, and is counted in the
+       trunk report's gated share.
+     - The patched bench on the ECO'd netlist (sign-off's gate simulation),
+       the trunk report of the ECO'd top and the equivalence of its final
+       netlist with the patched RTL
+   * - E2
+     - high
+     - Host software writes ``floor`` to a 1.2 part, which ignores it and
+       always reports ``weak`` as 0. A blocked panel then looks good, and no
+       register tells the two parts apart.
+     - ``ID`` is 0x7D0A0101 from 1.3. The locked bench's ``ID`` read is the
+       one expected difference, and the patched bench expects the new value.
+     - The patched bench's ``ID`` read, the fault ``old_identifier``, and
+       ``make eco1-locked-bench``, which passes only when the ``ID`` read is
+       the locked bench's single failure
+   * - E3
+     - high
+     - ``global_route -start_incremental`` placed after the edits records
+       nothing. New and changed nets then have no guides once their wires are
+       destroyed, and a rerun from a database saved inside the round has
+       nothing to route.
+     - The routing round is one session: start incremental routing, make the
+       edits and the placement, destroy the wires, end incremental routing,
+       then route in detail. The database is saved before the round (stage
+       start) and after it (stage route).
+     - The ECO's run record: nets rerouted, and 0 routing violations in the
+       route and repair stages and at sign-off
+   * - E4
+     - medium
+     - Stitching 16 new flops into the nearest ``core_clk`` chain makes it
+       2,177 flops long against 2,160 in the others, which the interface,
+       the scan flush and the floorplan check do not allow.
+     - The netlist patch gives each new flop to the shortest chain of its
+       clock, so the five ``core_clk`` chains of the top hold 2,164 flops
+       each.
+     - Scan flush and floorplan check of the ECO'd top
+   * - E5
+     - medium
+     - The sign-off command draws its own mutants over the whole RTL, and a
+       configuration cannot add named ones, so mutants of the new logic would
+       go unmeasured.
+     - Each mutant of the new logic is a ``[[fault]]`` of the ECO's
+       configuration with ``fails = "bench"``, a patch on the patched copy
+       whose first line says that it is a deliberate test bug.
+     - The ECO configuration's ``faults`` check (seven faults)
+   * - E6
+     - low
+     - A resized start cell that is locked can overlap its neighbour. Left
+       free, it moves, and the placement keep fails.
+     - Only unchanged start cells are locked. The two inverters that the
+       repair resized and that moved are listed by name under ``except``,
+       with the reason.
+     - The ``[frozen]`` figures of the ECO's sign-off
+   * - E7
+     - low
+     - "Within 10 ps of 1.2", next to 1.2's own range, can be read two ways.
+     - The window is given as numbers: 1.2's range widened by 3 ps, 455.7 to
+       481.3 ps at SS and 256.3 to 275.9 ps at FF, over both bus stages.
+     - The trunk plan of the ECO'd top, which fails outside the window
+       (``make eco1-trunk-plan``)

@@ -483,9 +483,10 @@ set.
      - read
      - 0x7D0A0101
      - Block identifier and version: bits 31:16 the block (0x7D0A), bits
-       15:8 the node (0x01, the top), bits 7:0 the version of the function:
-       0x01 from release 1.3 (ECO 1), which applies ``floor``; 0x00 in
-       releases 1.0 to 1.2, which ignore it
+       15:8 the kind of register node (0x01 the top, 0x02 a partition, not
+       the ring's node number), bits 7:0 the version of the function: 0x01
+       from release 1.3 (ECO 1), which applies ``floor``; 0x00 in releases
+       1.0 to 1.2, which ignore it
    * - 1
      - ``CONTROL``
      - read, write
