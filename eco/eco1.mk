@@ -159,8 +159,10 @@ eco1-synth: $(ECO1_TOP)/synth.v
 eco1-edits: $(ECO1_TOP)/edits.tcl
 
 # Views of the ECO'd top
+# The ECO keeps the 1.2 trunk, so the trunk plan reads the log of the 1.2 clock tree stage.
 $(ECO1_TOP)/abstract.done: $(ECO1_TOP)/abstract.key | $(ECO1_TOP)/finish.odb
 	rm -f $@
+	ln -sfn ../../tdoa_top/cts.log $(ECO1_TOP)/cts.log
 	for corner in $(CORNERS); do \
 	  echo "== eco1: abstract and $$corner timing view"; \
 	  LEVEL=tdoa_top BUILD=$(ECO1_TOP) CORNER=$$corner $(PNR) flow/abstract.tcl > $(ECO1_TOP)/abstract_$$corner.log 2>&1 || \

@@ -195,7 +195,7 @@ def net_of(design, instance, pin):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(TOP_LAYERS))
-    parser.add_argument("--def", dest="def_file", help="placed DEF (default build/LEVEL/place.def)")
+    parser.add_argument("--def", dest="def_file", help="placed or finished DEF, whose fill is not counted (default build/LEVEL/place.def)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL.tcl)")
     parser.add_argument("--panel-lef", default="build/tdoa_panel/tdoa_panel.lef")
     arguments = parser.parse_args()
@@ -246,7 +246,7 @@ def main():
         if master["class"].startswith("BLOCK"):
             macro_area += area
             macros[name] = component
-        elif master["class"] != "CORE WELLTAP":
+        elif master["class"] not in ("CORE WELLTAP", "CORE SPACER"):
             cell_area += area
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["core_utilization"])
@@ -255,7 +255,7 @@ def main():
 
     # Slow threshold share
     kit_cells = [component["master"] for component in components.values()
-                 if "_ASAP7_75t_" in component["master"] and not component["master"].startswith("TAPCELL")]
+                 if "_ASAP7_75t_" in component["master"] and not component["master"].startswith(("TAPCELL", "FILLER"))]
     slvt = sum(1 for master in kit_cells if master.endswith("_ASAP7_75t_SL"))
     share = slvt / max(1, len(kit_cells))
     result.check("SLVT share", share <= SLVT_LIMIT, f"{share * 100:.1f}% of {len(kit_cells)} cells, at most {SLVT_LIMIT * 100:.0f}%")
