@@ -507,6 +507,61 @@ The checks were seen to fail on bad inputs:
 The balance rule within one clock (chains at most 4 flops apart) has not been
 seen to fail on its own, because no netlist with such chains was tried.
 
+Release 1.3 bench
+-----------------
+
+Release 1.3 (ECO 1) keeps the committed bench and cases for 1.2. Its own
+bench is the committed one with ``eco/eco1_tests.patch`` applied in the
+patched copy (``make eco1-sources``), and it runs the same twelve runs from
+``designs/tdoa_top_eco1.json`` on the patched RTL, reading its cases from
+``build/eco1/src/tests/cases``. The patched model computes ``weak`` and the new
+``ID``, and the patched case generator gives each occasion a ``floor``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where
+   * - ``floor`` 0 and 0xFFFF
+     - every run; 0 wherever 1.2 wrote 0
+   * - ``floor`` equal to a panel's ``peak`` (not weak), and one above it
+     - ``workload``
+   * - ``late``, ``short``, ``reset`` and ``timeout`` under ``floor`` 0xFFFF
+       (``weak`` clear)
+     - ``late``, ``faults``, ``stalls``
+   * - A panel reset across the arm, so that the panel never captures, and
+       one during the IFFT after its capture ended
+     - ``faults`` (tags 0x0402 and 0x0403)
+   * - Peak fields of 0x7FFF, 0x8000, 0x4000 and 0xFFFD against floors 0x8000,
+       0x7FFF and 0xFFFE, on which a 15-bit comparison differs
+     - ``range``
+   * - A calibration with a nonzero ``floor`` (report unchanged)
+     - ``workload``, ``stalls``, ``calfail``, ``sweep``
+   * - A refused descriptor with a nonzero ``floor``
+     - ``stalls`` (kinds 2 and 3)
+   * - A core reset during an occasion with ``floor`` 0xFFFF, then a sounding
+       with ``floor`` 0
+     - ``resets``, ``sweep``
+   * - The workload with floors that mark some panels and not others
+     - ``workload``
+   * - The new ``ID``
+     - ``ring``
+
+``make eco1-locked-bench`` runs the locked 1.2 bench and cases on the patched
+RTL. It passes only when every run passes but ``ring``, whose single error is
+the ``ID`` read of 0x7D0A0101; on the 1.2 RTL it fails because that read
+passes. The faults of the new logic are patches in ``eco/faults`` and
+``[[fault]]`` entries of the ECO's configuration: ``<`` turned into ``<=``,
+the error gate dropped, the error taken from the capture's flags alone, a
+15-bit comparison, the delay field compared in place of the peak, ``floor``
+taken from beat 1, ``weak`` in a calibration report and in a refusal, and the
+old ``ID``. Each must fail the patched bench.
+
+A FIFO overflow cannot be made at the top within the interface's clock
+ranges, so a ``weak`` gate that dropped only the ``overflow`` flag would pass
+the 1.3 bench. The case folder is fixed, so the ECO's bench and checks need
+the default build folder.
+
 Partition testbench
 -------------------
 

@@ -280,6 +280,11 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def database_name(name):
+    """Instance name as the database holds it, with the brackets of a register's bit escaped"""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def tcl_name(name):
     if any(character in name for character in "{}"):
         fail(f"name {name} has a brace")
@@ -384,6 +389,13 @@ def main():
             names.add(item)
         return frozenset(names)
 
+    def logic_net(net):
+        """The net behind an input port's own buffer, which the port's logic takes"""
+        loads = routed.loads.get(net, [])
+        if net in routed.inputs and len(loads) == 1 and is_transparent(routed.cells[loads[0][0]][0]):
+            return routed.cells[loads[0][0]][1]["Y"]
+        return net
+
     def routed_net(net):
         """Routed net of a patched net, with the cells to add behind it"""
         nonlocal counter, reused
@@ -397,7 +409,7 @@ def main():
             if driver is None:
                 if current not in new.inputs or current not in routed.inputs:
                     fail(f"net {current} of the patched netlist has no driver and no routed port")
-                mapping[current] = current
+                mapping[current] = logic_net(current)
                 pending.pop()
                 continue
             cell, pin = driver
@@ -414,7 +426,7 @@ def main():
             if known is not None:
                 support = support_in_routed(current)
                 if support is not None and support == routed_vectors.support(known[1]):
-                    mapping[current] = known[1]
+                    mapping[current] = logic_net(known[1])
                     reused += 1
                     pending.pop()
                     continue
@@ -589,7 +601,8 @@ def main():
         sibling = beside[name]
         sibling_connections = routed.cells[sibling][1]
         x, y = locations[sibling]
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {new_registers[name]}] {tcl_name(name)}]")
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {new_registers[name]}] "
+                     f"{tcl_name(database_name(name))}]")
         lines.append("lappend eco_cells $inst")
         for pin, net in connections.items():
             if pin == "CLK":
@@ -641,8 +654,8 @@ def main():
         lines.append(f"set previous [{iterm} getNet]")
         lines.append("lappend eco_touched $previous")
         lines.append(f"{iterm} disconnect")
-        lines.append(f"{iterm} connect [[[$block findInst {tcl_name(name)}] findITerm QN] getNet]")
-        lines.append(f"[[$block findInst {tcl_name(name)}] findITerm SI] connect $previous")
+        lines.append(f"{iterm} connect [[[$block findInst {tcl_name(database_name(name))}] findITerm QN] getNet]")
+        lines.append(f"[[$block findInst {tcl_name(database_name(name))}] findITerm SI] connect $previous")
     lines.append("")
     lines.append("# Cells that no longer drive anything")
     lines.append("set eco_swept {}")
