@@ -73,14 +73,17 @@ with the 5% late derate by the trunk plan (``runs/trunk_plan.txt``) of release
 both stages, so 1.2 stays within 10 ps of that range, although stage 2 now
 arrives about 20 ps later than in 1.0 at SS.
 
-======  ==================  ================  ================
-Corner  Stage               Release 1.2 (ps)  Release 1.0 (ps)
-======  ==================  ================  ================
-SS      1, from ``bus_in``  458.7 to 463.7    472.6 to 477.0
-SS      2, to ``bus_out``   474.1 to 478.3    451.8 to 456.6
-FF      1, from ``bus_in``  259.3 to 263.9    265.4 to 269.3
-FF      2, to ``bus_out``   269.4 to 272.9    255.7 to 260.6
-======  ==================  ================  ================
+======  ==================  ================  ================  ================
+Corner  Stage               Release 1.3 (ps)  Release 1.2 (ps)  Release 1.0 (ps)
+======  ==================  ================  ================  ================
+SS      1, from ``bus_in``  458.7 to 463.8    458.7 to 463.7    472.6 to 477.0
+SS      2, to ``bus_out``   474.1 to 478.4    474.1 to 478.3    451.8 to 456.6
+FF      1, from ``bus_in``  259.3 to 263.9    259.3 to 263.9    265.4 to 269.3
+FF      2, to ``bus_out``   269.4 to 272.9    269.4 to 272.9    255.7 to 260.6
+======  ==================  ================  ================  ================
+
+Release 1.3 keeps the 1.2 trunk; its trunk plan holds both stages to 1.2's
+range widened by 3 ps (SS 455.7 to 481.3 ps, FF 256.3 to 275.9 ps).
 
 The bus stages have no reset. They pass ``bus_in`` to ``bus_out`` in every
 cycle, during any reset too, once ``core_clk`` has given two edges.
@@ -185,15 +188,17 @@ the hand-off lists each chain's clock, pins, length and first and last flop.
 ===============  =============  ======  ===============
 Where            Clock          Chains  Flops per chain
 ===============  =============  ======  ===============
-Top's own logic  ``core_clk``   5       2,160 or 2,161
+Top's own logic  ``core_clk``   5       2,164 (1.2: 2,160 or 2,161)
 Top's own logic  ``ring_clk``   1       197
 Each partition   ``pnl_clkN``   3       2,106 or 2,107
 Each partition   ``core_clk``   1       982
 Each partition   ``ring_clk``   1       102
 ===============  =============  ======  ===============
 
-The block has 26 chains, at most 2,600 flops each. The longest takes 2,161
-shift cycles, 21.6 us at the 100 MHz shift clock. Hold ``scan_en`` at 1 for
+The block has 26 chains, at most 2,600 flops each. In release 1.3 the ECO's
+16 ``floor`` flops are spread over the top's five ``core_clk`` chains, shortest
+first, so each holds 2,164 flops. The longest takes 2,164 shift cycles
+(2,161 in 1.2), 21.6 us at the 100 MHz shift clock. Hold ``scan_en`` at 1 for
 the whole shift and at 0 in
 functional operation and capture. It is constant in both modes, so neither
 mode times its own tree, and you must let it settle before the first shift or

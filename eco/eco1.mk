@@ -272,3 +272,34 @@ eco1-image: | $(ECO1_TOP)/finish.odb
 	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py >> $(ECO1_TOP)/image.log 2>&1 || \
 	  { tail -20 $(ECO1_TOP)/image.log; exit 1; }
 	grep "^layout image: \(wrote\|.*marked\)" $(ECO1_TOP)/image.log
+
+# Worst paths of the ECO'd top, alone and flat with the 1.2 partitions
+.PHONY: eco1-worst-paths
+eco1-worst-paths:
+	@status=0; report=$(ECO1_ROOT)/worst_paths.txt; mkdir -p $(ECO1_ROOT)/worst_paths; \
+	echo "Written by scripts/worst_paths.tcl through make eco1-worst-paths, one part per reading, mode and corner" > $$report; \
+	for reading in tdoa_top flat; do \
+	  if [ $$reading = flat ]; then \
+	    source="TOP_BUILD=$(ECO1_TOP) PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel"; \
+	  else \
+	    source="LEVEL=tdoa_top BUILD=$(ECO1_TOP)"; \
+	  fi; \
+	  for mode in $(WORST_PATHS_MODES); do \
+	    for corner in $(WORST_PATHS_CORNERS); do \
+	      echo "== eco1 worst paths: $$reading reading, $$mode mode at $$corner"; \
+	      part=$(ECO1_ROOT)/worst_paths/$${reading}_$${mode}_$$corner; \
+	      rm -f $$part.txt; \
+	      if env $$source MODE=$$mode CORNER=$$corner WORST_PATHS_REPORT=$$part.txt \
+	          $(PNR) scripts/worst_paths.tcl > $$part.log 2>&1 && [ -f $$part.txt ] && \
+	          ! grep -E "WARNING STA-[0-9]+\].* not found" $$part.log; then \
+	        { echo; cat $$part.txt; } >> $$report; \
+	      else \
+	        grep "^worst paths: FAIL" $$part.log || tail -5 $$part.log; \
+	        { echo; echo "worst paths: FAIL, $$reading reading, $$mode mode at $$corner, see $$part.log"; } >> $$report; \
+	        status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && echo "eco1 worst-paths: wrote $$report" || echo "eco1 worst-paths: FAIL"; \
+	exit $$status
