@@ -153,9 +153,10 @@ ci-flow: tdoa_panel-equivalence
 # Every level from the RTL to GDS, the sign-off command on each, then the
 # project's own checks of what the command does not measure. Release 1.2 is
 # rebuilt and its views are compared with its manifest; ECO 1 then starts
-# from the finished 1.2 top. The sign-off of the 1.2 top runs beside the ECO
-# and its sign-off, with half the threads each. Every step runs, and the
-# target fails if any of them failed.
+# from the finished 1.2 top. Each sign-off run starts as soon as its level is
+# built and runs beside the later levels with half the threads; the checks of
+# a level run once its run has ended. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_CHECKS := \
   "python3 scripts/check_floorplan.py tdoa_panel" \
   "python3 scripts/check_floorplan.py tdoa_top" \
@@ -168,24 +169,26 @@ SIGNOFF_CHECKS := \
   "$(MAKE) --no-print-directory tdoa_top-final-equivalence" \
   "$(MAKE) --no-print-directory release-1.2-views"
 SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_LOGS := $(BUILD_ROOT)/signoff-logs
 
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory tdoa_panel-finish || status=1; \
-	signoff run -j $(THREADS) signoff/tdoa_panel.toml || status=1; \
+	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_panel.toml > $(SIGNOFF_LOGS)/tdoa_panel.log 2>&1 & panel=$$!; \
 	$(MAKE) --no-print-directory tdoa_top-finish || status=1; \
-	mkdir -p $(BUILD_ROOT)/signoff-logs; \
-	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top.toml > $(BUILD_ROOT)/signoff-logs/tdoa_top.log 2>&1 & top=$$!; \
+	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top.toml > $(SIGNOFF_LOGS)/tdoa_top.log 2>&1 & top=$$!; \
 	{ $(MAKE) --no-print-directory eco1 && signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top_eco1.toml; } \
-	  > $(BUILD_ROOT)/signoff-logs/tdoa_top_eco1.log 2>&1 & eco=$$!; \
+	  > $(SIGNOFF_LOGS)/tdoa_top_eco1.log 2>&1 & eco=$$!; \
+	wait $$panel || status=1; \
+	cat $(SIGNOFF_LOGS)/tdoa_panel.log; \
 	wait $$top || status=1; \
-	cat $(BUILD_ROOT)/signoff-logs/tdoa_top.log; \
-	wait $$eco || status=1; \
-	cat $(BUILD_ROOT)/signoff-logs/tdoa_top_eco1.log; \
+	cat $(SIGNOFF_LOGS)/tdoa_top.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== signoff: $$check"; \
 	  eval $$check || { echo "signoff: FAIL in $$check"; status=1; }; \
 	done; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/tdoa_top_eco1.log; \
 	echo "== signoff: project checks of the ECO'd top"; \
 	$(MAKE) --no-print-directory eco1-checks || { echo "signoff: FAIL in the checks of the ECO'd top"; status=1; }; \
 	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \

@@ -27,3 +27,17 @@ tdoa_top,setup_slack_ns,0.012124
 tdoa_top,synth_cells,49893
 tdoa_top,timed_endpoints,49380
 tdoa_top,wire_length_um,835084
+tdoa_top_eco1,bench_occasion_cycles,8214
+tdoa_top_eco1,cell_area_um2,10717.2
+tdoa_top_eco1,core_area_um2,100926
+tdoa_top_eco1,die_area_um2,102387
+tdoa_top_eco1,excepted_endpoints,488
+tdoa_top_eco1,exceptions,8
+tdoa_top_eco1,hold_slack_ns,0.001622
+tdoa_top_eco1,max_delays_ns,10.9412
+tdoa_top_eco1,period_ns,0.941176
+tdoa_top_eco1,power_mw,112.224
+tdoa_top_eco1,setup_slack_ns,0.012111
+tdoa_top_eco1,synth_cells,49883
+tdoa_top_eco1,timed_endpoints,49444
+tdoa_top_eco1,wire_length_um,840479
