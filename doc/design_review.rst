@@ -11,7 +11,9 @@ reviewer who worked from the requirements and the changed plan alone. Rows
 R23 to R29 come from a review of release 1.2's change to the clock trunk, the
 pair drivers, by a reviewer who worked from the specification and the change
 alone. Rows E1 to E7 come from the review of the plan of ECO 1 (release 1.3),
-before the ECO was made.
+before the ECO was made, and rows F1 to F10 from a review of the ECO's patch
+and scripts by a reviewer who worked from the specification's change, the
+patch and the ECO's logs alone.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +341,84 @@ before the ECO was made.
        481.3 ps at SS and 256.3 to 275.9 ps at FF, over both bus stages.
      - The trunk plan of the ECO'd top, which fails outside the window
        (``make eco1-trunk-plan``)
+   * - F1
+     - medium
+     - A ``weak`` gate that took the error from the capture's own flags alone,
+       missing a panel reset that the sequencer records, passed every case:
+       no sounding had a nonzero ``floor`` and a panel reset outside its
+       capture.
+     - Two soundings with ``floor`` 0xFFFF: a panel held in reset across the
+       arm, so that it never captures, and a panel reset during the IFFT.
+       The bug is the fault ``weak_from_capture_flags``.
+     - ``faults`` run of the patched bench; the ECO's ``faults`` check
+   * - F2
+     - medium
+     - A 15-bit comparison gave the same flags on every clean sounding of the
+       cases.
+     - Peak fields of 0x7FFF, 0x8000, 0x4000 and 0xFFFD against floors
+       0x8000, 0x7FFF and 0xFFFE in the ``range`` run, on which a 15-bit
+       comparison differs; the bug is the fault ``weak_compares_15_bits``.
+     - ``range`` run; the ECO's ``faults`` check
+   * - F3
+     - medium
+     - New flops were stitched between flops of gated leaves up to 70 um
+       away, and shift mode was not timed in the ECO round.
+     - The stitch prefers places between flops of the new flop's own or an
+       ungated leaf; chains 0, 2, 3 and 4 hold no ungated flop, so their new
+       hops join a gated leaf, as balance requires. Shift hold is read by
+       sign-off and flat timing.
+     - Sign-off's shift mode (hold at FF +1.6 ps) and flat timing in shift
+       mode (+2.0 ps); scan flush
+   * - F4
+     - medium
+     - The changed pins and the reused nets rest on random patterns, which
+       can miss a change seen in very few states.
+     - Kept as the method; the equivalence of the final netlist with the
+       patched RTL proves every point, and that with the 1.2 RTL must be
+       disproved. Both run after the layout round, so a missed change costs
+       a layout round, not a wrong release. Listed as a limit in the ECO
+       guide.
+     - ``make eco1-equivalence``, ``eco1-equivalence-unpatched``; sign-off's
+       ``equiv``
+   * - F5
+     - low
+     - A new flop is clocked from its neighbour without a check that both
+       have the same clock in the patched netlist.
+     - The netlist patch fails unless they share their clock there.
+     - The netlist patch's run on ECO 1
+   * - F6
+     - low
+     - Hold was repaired to 1 ps, under the flow's 2 ps margin.
+     - Hold is repaired to the flow's 2 ps at the endpoints that the change
+       took under it (four); the one endpoint under it at the start is left.
+     - Sign-off hold at FF (+1.6 ps, the start's own endpoint at sign-off)
+   * - F7
+     - should fix
+     - Two resized start cells move, and the ``except`` list names them from
+       one build.
+     - Kept: the issue allows a resized cell that must move when it is
+       listed with its reason. The release build gave the same DEF byte for
+       byte, so the names hold for it.
+     - ``[frozen]`` in the release run's sign-off of the ECO'd top
+   * - F8
+     - low
+     - The ``overflow`` flag's place in the ``weak`` gate is never exercised
+       at the top.
+     - An overflow cannot be made within the interface's clock ranges; the
+       gap is listed in the verification plan.
+     - none
+   * - F9
+     - low
+     - ``ID`` bits 15:8 were called the node, which the ring numbers
+       otherwise (top 0, partitions 1 to 4).
+     - The interface calls them the kind of register node (0x01 top, 0x02
+       partition).
+     - Interface guide, section Register ring
+   * - F10
+     - should fix
+     - The patched bench reads its cases from a fixed folder under
+       ``build/``.
+     - Kept; the ECO guide and the verification plan state that the ECO's
+       bench and checks need the default build folder.
+     - ``make eco1-locked-bench`` and sign-off's ``bench`` in the default
+       folder
