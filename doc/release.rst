@@ -13,6 +13,14 @@ that commit and its figures.
      - Commit
      - Run record
      - What it changes
+   * - 1.3
+     - 5edb5d4
+     - "ECO 1 (release 1.3)"
+     - ECO 1 on the routed 1.2 top: the descriptor's ``floor``, the sounding
+       report's ``weak`` flag and ``ID`` 0x7D0A0101. The partition and every
+       1.2 port, pin, outline, placement and clock tree cell are kept; 171
+       cells added, 8 removed, 28 resized. Validation build: SIGNOFF PASS,
+       setup +12.1 ps, hold +1.6 ps, 112.22 mW.
    * - 1.2
      - ac8361a
      - "Release 1.2"
@@ -39,7 +47,11 @@ that commit and its figures.
 Which release to integrate
 --------------------------
 
-Integrate release 1.2. Its pins are where the 1.0 pin tables put them,
+Release 1.3 gives the same block as 1.2 with the ``weak`` flag and the new
+``ID``; its pins, outline, trunk and bus stage latency are those of 1.2 (bus
+stages SS 458.7 to 478.4 ps, FF 259.3 to 272.9 ps). Software that writes 0 to
+the reserved bits sees no difference but the ``ID``. Integrate 1.3 once its
+release run is recorded as signed off; until then integrate release 1.2. Its pins are where the 1.0 pin tables put them,
 and the bus stages' clock latency stays within 10 ps of 1.0's range at each
 corner (SS 458.7 to 478.3 ps, FF 259.3 to 272.9 ps, late derate, trunk plan).
 Its power is 112.2 mW on the workload (160.3 mA per rail at 0.70 V). Do not
@@ -49,7 +61,10 @@ What the hand-off holds
 -----------------------
 
 ``make THREADS=8 signoff`` followed by ``make THREADS=8 handoff`` writes the
-views of both levels into ``build/handoff/``. For each level you get:
+views of release 1.3 into ``build/handoff/``: the ECO'd top from
+``build/eco1`` and the 1.2 partition. ``make THREADS=8 release-1.2-views``
+writes those of 1.2 into ``build/handoff-1.2`` and compares them with the 1.2
+manifest (``runs/release-1.2.MANIFEST``). For each level you get:
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +129,9 @@ What was not checked, and known limits
 - Glitch power is left out, and the synchronizers are simulated without
   metastability.
 - There is no scan compression: the 26 chains come straight to the top's
-  ports, the longest of 2,161 flops. There is no memory self-test.
+  ports, the longest of 2,164 flops in 1.3 (2,161 in 1.2).
+- In 1.3, a FIFO overflow with a nonzero ``floor`` is not tested at the top,
+  because the interface's clock ranges never make one; the ECO's DRC ran on
+  the command's draw of windows only. There is no memory self-test.
 - Five mutants survive every test, each with its reason in the verification
   plan.
