@@ -311,3 +311,14 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,893
      - 10,696
+   * - `ECO 1 (release 1.3) <2026-12-24-eco1.rst>`_
+     - d773a21
+     - tdoa_top_eco1 (validation build)
+     - SIGNOFF PASS; every project check of the ECO'd top passed
+     - +12.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 49,883
+     - 10,717
