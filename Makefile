@@ -153,10 +153,12 @@ ci-flow: tdoa_panel-equivalence
 # Every level from the RTL to GDS, the sign-off command on each, then the
 # project's own checks of what the command does not measure. Release 1.2 is
 # rebuilt and its views are compared with its manifest; ECO 1 then starts
-# from the finished 1.2 top. Each sign-off run starts as soon as its level is
-# built and runs beside the later levels with half the threads; the checks of
-# a level run once its run has ended. Every step runs, and the target fails if
-# any of them failed.
+# from the finished 1.2 top. The partition's sign-off run starts as soon as it
+# is built and runs beside the top's build with half the threads. Both tops'
+# runs start only once it has ended, since a top's levels check and its power
+# read the partition's finished run; they then run side by side with half the
+# threads each. The checks of a level run once its run has ended. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := \
   "python3 scripts/check_floorplan.py tdoa_panel" \
   "python3 scripts/check_floorplan.py tdoa_top" \
@@ -172,25 +174,29 @@ SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff-logs
 
 signoff:
-	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	@status=0; ecobuilt=1; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory tdoa_panel-finish || status=1; \
 	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_panel.toml > $(SIGNOFF_LOGS)/tdoa_panel.log 2>&1 & panel=$$!; \
 	$(MAKE) --no-print-directory tdoa_top-finish || status=1; \
-	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top.toml > $(SIGNOFF_LOGS)/tdoa_top.log 2>&1 & top=$$!; \
-	{ $(MAKE) --no-print-directory eco1 && signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top_eco1.toml; } \
-	  > $(SIGNOFF_LOGS)/tdoa_top_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco1 || { status=1; ecobuilt=0; }; \
 	wait $$panel || status=1; \
 	cat $(SIGNOFF_LOGS)/tdoa_panel.log; \
+	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top.toml > $(SIGNOFF_LOGS)/tdoa_top.log 2>&1 & top=$$!; \
+	if [ $$ecobuilt = 1 ]; then \
+	  signoff run -j $(SIGNOFF_HALF) signoff/tdoa_top_eco1.toml > $(SIGNOFF_LOGS)/tdoa_top_eco1.log 2>&1 & eco=$$!; \
+	else echo "signoff: ECO 1 did not build, so its sign-off was not run"; fi; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/tdoa_top.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== signoff: $$check"; \
 	  eval $$check || { echo "signoff: FAIL in $$check"; status=1; }; \
 	done; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/tdoa_top_eco1.log; \
-	echo "== signoff: project checks of the ECO'd top"; \
-	$(MAKE) --no-print-directory eco1-checks || { echo "signoff: FAIL in the checks of the ECO'd top"; status=1; }; \
+	if [ $$ecobuilt = 1 ]; then \
+	  wait $$eco || status=1; \
+	  cat $(SIGNOFF_LOGS)/tdoa_top_eco1.log; \
+	  echo "== signoff: project checks of the ECO'd top"; \
+	  $(MAKE) --no-print-directory eco1-checks || { echo "signoff: FAIL in the checks of the ECO'd top"; status=1; }; \
+	fi; \
 	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \
 	exit $$status
 
