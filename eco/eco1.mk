@@ -303,3 +303,16 @@ eco1-worst-paths:
 	done; \
 	[ $$status = 0 ] && echo "eco1 worst-paths: wrote $$report" || echo "eco1 worst-paths: FAIL"; \
 	exit $$status
+
+# DRC windows that the ECO touched: those holding one of its cells or a routed
+# segment of a net that reaches one, and how many of them the ECO'd top's
+# sign-off run and its further draws (make drc-draws DRC_LEVELS=tdoa_top_eco1)
+# checked. ECO1_DRC_REQUIRE makes a share of them a bar.
+ECO1_DRC_REQUIRE ?=
+.PHONY: eco1-drc-windows
+eco1-drc-windows: | $(ECO1_TOP)/finish.odb
+	$(PYTHON_EXE) scripts/eco_windows.py --def $(ECO1_TOP)/final.def --cells $(ECO1_TOP)/eco_cells.txt \
+	  --out $(ECO1_TOP)/eco_windows.txt
+	$(PYTHON_EXE) scripts/drc_coverage.py --changed $(ECO1_TOP)/eco_windows.txt \
+	  --missing $(ECO1_TOP)/drc_missing.txt $(if $(ECO1_DRC_REQUIRE),--require-changed $(ECO1_DRC_REQUIRE)) \
+	  $(BUILD_ROOT)/signoff/tdoa_top_eco1 $$(ls -d $(DRC_ROOT)/tdoa_top_eco1-*/ 2>/dev/null)

@@ -69,6 +69,10 @@ def main():
     parser.add_argument("--require", type=float, default=None,
                         help="fail unless the union covers this percentage of the windows")
     parser.add_argument("--missing", help="write the windows that no run covers to this file, one column and row a line")
+    parser.add_argument("--changed", help="windows that a change touched, one 'column row' a line: "
+                        "count how many of them the runs cover")
+    parser.add_argument("--require-changed", type=float, default=None,
+                        help="fail unless the runs cover this percentage of the --changed windows")
     parser.add_argument("runs", nargs="+", help="sign-off run folders of one level")
     args = parser.parse_args()
 
@@ -114,9 +118,36 @@ def main():
         missing = sorted({(column, row) for column in range(grid[0]) for row in range(grid[1])} - union)
         pathlib.Path(args.missing).write_text("".join(f"{column} {row}\n" for column, row in missing))
         print(f"drc coverage: wrote the {len(missing)} windows that no run covers to {args.missing}")
+    status = 0
     if args.require is not None and share < args.require:
         print(f"drc coverage: FAIL, under the {args.require:.0f}% asked for")
-        sys.exit(1)
+        status = 1
+    if args.changed:
+        changed = set()
+        for number, line in enumerate(pathlib.Path(args.changed).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2 or not all(f.isdigit() for f in fields):
+                fail(f"{args.changed}:{number}: expected 'column row', read {line!r}")
+            column, row = int(fields[0]), int(fields[1])
+            if column >= grid[0] or row >= grid[1]:
+                fail(f"{args.changed}:{number}: window {column} {row} lies outside the {grid[0]} x {grid[1]} grid")
+            changed.add((column, row))
+        if not changed:
+            fail(f"{args.changed} lists no window")
+        covered = changed & union
+        changed_share = 100.0 * len(covered) / len(changed)
+        print(f"drc coverage: the runs cover {len(covered)} of the {len(changed)} changed windows "
+              f"({changed_share:.1f}%)")
+        if args.missing:
+            missed = sorted(changed - union)
+            path = pathlib.Path(args.missing).with_suffix(".changed.txt")
+            path.write_text("".join(f"{column} {row}\n" for column, row in missed))
+            print(f"drc coverage: wrote the {len(missed)} changed windows that no run covers to {path}")
+        if args.require_changed is not None and changed_share < args.require_changed:
+            print(f"drc coverage: FAIL, under the {args.require_changed:.0f}% of changed windows asked for")
+            status = 1
+    if status:
+        sys.exit(status)
     print("drc coverage: done")
 
 
