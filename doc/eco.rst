@@ -116,3 +116,11 @@ flat timing, the added static drop and both equivalence runs.
 ``make signoff`` rebuilds 1.2, compares its views with the 1.2 manifest,
 applies the ECO and signs off every configuration. ``make handoff`` writes
 the views of release 1.3, the ECO'd top beside the 1.2 partition.
+
+The sign-off command checks DRC on a draw of windows, which may miss the few
+windows that the ECO changed. ``make eco1-drc-windows`` lists the windows that
+hold one of the ECO's cells or a routed segment of a net that reaches one
+(``build/eco1/tdoa_top/eco_windows.txt``) and counts how many of them the ECO'd
+top's sign-off run and its further draws checked; ``make drc-draws
+DRC_LEVELS=tdoa_top_eco1 DRC_SEEDS="1 2 3"`` runs such draws, and
+``ECO1_DRC_REQUIRE=100`` makes full coverage of the changed windows a bar.

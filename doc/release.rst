@@ -14,13 +14,14 @@ that commit and its figures.
      - Run record
      - What it changes
    * - 1.3
-     - 5edb5d4
+     - 34db51f
      - "ECO 1 (release 1.3)"
-     - ECO 1 on the routed 1.2 top: the descriptor's ``floor``, the sounding
-       report's ``weak`` flag and ``ID`` 0x7D0A0101. The partition and every
-       1.2 port, pin, outline, placement and clock tree cell are kept; 171
-       cells added, 8 removed, 28 resized. Validation build: SIGNOFF PASS,
-       setup +12.1 ps, hold +1.6 ps, 112.22 mW.
+     - Signed off. ECO 1 on the routed 1.2 top: the descriptor's ``floor``,
+       the sounding report's ``weak`` flag and ``ID`` 0x7D0A0101. The
+       partition and every 1.2 port, pin, outline, placement and clock tree
+       cell are kept; 171 cells added, 8 removed, 28 resized. SIGNOFF PASS on
+       the partition, the 1.2 top and the ECO'd top in one clean-checkout
+       ``make signoff``; ECO'd top setup +12.1 ps, hold +1.6 ps, 112.22 mW.
    * - 1.2
      - ac8361a
      - "Release 1.2"
@@ -47,15 +48,14 @@ that commit and its figures.
 Which release to integrate
 --------------------------
 
-Release 1.3 gives the same block as 1.2 with the ``weak`` flag and the new
-``ID``; its pins, outline, trunk and bus stage latency are those of 1.2 (bus
-stages SS 458.7 to 478.4 ps, FF 259.3 to 272.9 ps). Software that writes 0 to
-the reserved bits sees no difference but the ``ID``. Integrate 1.3 once its
-release run is recorded as signed off; until then integrate release 1.2. Its pins are where the 1.0 pin tables put them,
-and the bus stages' clock latency stays within 10 ps of 1.0's range at each
-corner (SS 458.7 to 478.3 ps, FF 259.3 to 272.9 ps, late derate, trunk plan).
-Its power is 112.2 mW on the workload (160.3 mA per rail at 0.70 V). Do not
-integrate release 1.1, whose pins moved and whose flat timing misses setup.
+Integrate release 1.3. It gives the same block as 1.2 with the ``weak`` flag
+and the new ``ID``; software that writes 0 to the reserved bits sees no
+difference but the ``ID``. Its pins are where the 1.0 pin tables put them,
+its outline and trunk are those of 1.2, and the bus stages' clock latency
+stays within 10 ps of 1.0's range at each corner (SS 458.7 to 478.4 ps, FF
+259.3 to 272.9 ps, late derate, trunk plan). Its power is 112.2 mW on the
+workload (160.3 mA per rail at 0.70 V). Do not integrate release 1.1, whose
+pins moved and whose flat timing misses setup.
 
 What the hand-off holds
 -----------------------
@@ -93,7 +93,8 @@ manifest (``runs/release-1.2.MANIFEST``). For each level you get:
      - ``tdoa_top_trunk_plan.txt``
 
 ``build/handoff/MANIFEST`` lists the sha256 of every file and the commit that
-built them. The target loads each level's netlist, SPEF, Liberty and SDC in a
+built them; the release run's manifests are kept as
+``runs/release-1.3.MANIFEST`` and ``runs/release-1.2.MANIFEST``. The target loads each level's netlist, SPEF, Liberty and SDC in a
 fresh timing session in every mode and corner, and fails on an unmatched
 object or an unconstrained endpoint. That shows that the views load. It is not
 a second sign-off. The integration notes tell you how to place, clock, power,

@@ -322,3 +322,15 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,883
      - 10,717
+   * - `ECO 1 (release 1.3) <2026-12-24-eco1.rst>`_, release run
+     - 34db51f
+     - tdoa_top_eco1
+     - SIGNOFF PASS at all three configurations; make signoff passed every
+       check (7,422 s)
+     - +12.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 49,883
+     - 10,717
