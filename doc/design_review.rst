@@ -368,7 +368,7 @@ patch and the ECO's logs alone.
        hops join a gated leaf, as balance requires. Shift hold is read by
        sign-off and flat timing.
      - Sign-off's shift mode (hold at FF +1.6 ps) and flat timing in shift
-       mode (+2.0 ps); scan flush
+       mode at FF (core_clk +2.1 ps, ring_clk +1.4 ps); scan flush
    * - F4
      - medium
      - The changed pins and the reused nets rest on random patterns, which

@@ -93,9 +93,9 @@ manifest (``runs/release-1.2.MANIFEST``). For each level you get:
      - ``tdoa_top_trunk_plan.txt``
 
 ``build/handoff/MANIFEST`` lists the sha256 of every file and the commit that
-built them; the release run's manifests are kept as
-``runs/release-1.3.MANIFEST`` and ``runs/release-1.2.MANIFEST``. The target loads each level's netlist, SPEF, Liberty and SDC in a
-fresh timing session in every mode and corner, and fails on an unmatched
+built them; the release runs' manifests are kept as
+``runs/release-1.3.MANIFEST`` and ``runs/release-1.2.MANIFEST``. The target
+loads each level's netlist, SPEF, Liberty and SDC in a fresh timing session in every mode and corner, and fails on an unmatched
 object or an unconstrained endpoint. That shows that the views load. It is not
 a second sign-off. The integration notes tell you how to place, clock, power,
 test and time the block.
@@ -132,7 +132,9 @@ What was not checked, and known limits
 - There is no scan compression: the 26 chains come straight to the top's
   ports, the longest of 2,164 flops in 1.3 (2,161 in 1.2).
 - In 1.3, a FIFO overflow with a nonzero ``floor`` is not tested at the top,
-  because the interface's clock ranges never make one; the ECO's DRC ran on
-  the command's draw of windows only. There is no memory self-test.
+  because the interface's clock ranges never make one. The DRC deck checked
+  52 of the 60 windows that the ECO's cells and nets touch, and 378 of the
+  ECO'd top's 1,058 windows, with no violation. There is no memory
+  self-test.
 - Five mutants survive every test, each with its reason in the verification
   plan.

@@ -7,8 +7,8 @@ functional ECO on the routed top of release 1.2. The partition is the 1.2 one.
 Figures below come from the validation build: the 1.2 build of the release 1.2
 run, copied, with the ECO of commit d773a21 applied by ``make THREADS=8 eco1``
 and signed off by ``signoff run --record`` (SIGNOFF PASS, 31 checks). The
-ECO's flow files are the same in the release commit; the release run's own
-results are in section Release run.
+ECO's flow files are the same in the release commit 34db51f, whose release
+run gave the same layout and figures (section Release run).
 
 Start point
 -----------
@@ -200,14 +200,85 @@ What was not checked
   overflow flag would pass the bench.
 - The random simulation of the netlist patch is not a proof; the equivalence
   of the final netlist is, and it runs after the layout round.
-- The ECO's DRC ran on the command's draw of 212 of the top's 1,058 windows;
-  no further draws were run on the 1.3 GDS.
+- The ECO's DRC ran on the command's draws of windows; section DRC windows
+  of the ECO gives how many of the windows that the ECO touched they checked.
 - The timing of shift mode is not repaired in the ECO round; sign-off and flat
-  timing read it (hold at FF +1.6 ps and +2.0 ps).
+  timing read it (hold at FF +1.6 ps, and flat +1.4 ps on ring_clk and +2.1
+  ps on core_clk).
 
 Release run
 -----------
 
-A fresh clone of 5edb5d4 with ``build`` linked to an empty folder ran
-``make THREADS=8 signoff`` and then ``make THREADS=8 handoff``; its results
-follow in the next revision of this record.
+Release 1.3 is commit 34db51f. A fresh clone of it, with ``build`` linked to
+an empty folder and an empty ``HOME``, ran ``make THREADS=8 signoff``: exit
+0 in 7,411 s, "signoff: every level and check passed". Its sign-off lines::
+
+    SIGNOFF PASS tdoa_panel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tdoa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tdoa_top_eco1: 32 passed; not applicable: antenna, rebuilt
+
+The ECO'd top's figures equal the validation build's (setup +12.111 ps,
+hold +1.622 ps, 112.22 mW; flat setup +12.1 ps at SS and hold at FF +2.1 ps
+on core_clk and +1.4 ps on ring_clk; static drop VDD 1.684%, VSS 1.469%).
+Every project check passed on the 1.2 levels and on the ECO'd top, with the figures given above; the rebuilt
+1.2 views matched the 1.2 manifest ("37 views of runs/release-1.2.MANIFEST, 0
+failed: PASS"), and the equivalence of the ECO'd netlist with the 1.2 RTL was
+"disproved, as it must be". ``make THREADS=8 handoff`` then wrote and loaded
+the views of 1.3 (exit 0, 72 s; twelve load sessions PASS) with a manifest
+for 34db51f, kept as ``runs/release-1.3.MANIFEST``. Its 18 partition views
+have the sums of the 1.2 manifest but the partition's SPEF, whose extractor
+date line differs; the SPEF sums of both levels change from run to run for
+the same reason. In the same clone ``signoff lock`` gave LOCK PASS, and
+``signoff run --release``, each configuration in a folder of its own at
+four threads, gave::
+
+    SIGNOFF PASS tdoa_panel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tdoa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tdoa_top_eco1: 32 passed; not applicable: antenna, rebuilt
+
+with ``record`` 16 of 16, ``goals`` and ``levels`` passed at each top, and
+each report marked as a release run.
+
+``runs/release_1.3_signoff.txt`` holds these lines.
+
+Earlier attempts that did not give the record:
+
+- The release run of 5edb5d4 started the 1.2 top's sign-off while the
+  partition's was still running. That run failed ``levels`` ("no run of its
+  own has judged this GDS") and ``record``, at 68.2 mW against 112.2, since
+  its power had no figure for the partitions. The ECO'd top, whose run started
+  later, passed. Commit 34db51f starts both tops' runs when the partition's
+  has ended.
+- A run of 34db51f in an emptied environment stopped in the partition's finish
+  stage, because ``PYTHON_EXE``, under which the GDS merge runs, was unset
+  (the README now says so); a second attempt stopped when the disk filled
+  with old build folders. Neither reached a sign-off verdict.
+- A third clone of 34db51f passed ``make THREADS=8 signoff`` (7,422 s, the
+  same three sign-off lines and figures), ``make handoff`` and ``signoff
+  lock``, and its partition passed ``--release``; the machine was shut down
+  while the two tops' ``--release`` runs were under way, and its build folder
+  was lost with them.
+- The run before the record ran two DRC draws and the partition's
+  ``--release`` run beside the tops' sign-off runs. The machine ran out of
+  memory and stopped the 1.2 top's sign-off, and later that top's
+  ``--release`` run (each top's run holds up to about 18 GB), so that run was
+  stopped and the record's run started from an empty
+  folder, with nothing beside the tops' runs. The two DRC draws, whose inputs
+  have the same sha256 sums as the record's, are kept (next section).
+
+DRC windows of the ECO
+----------------------
+
+``scripts/eco_windows.py``, run as ``make eco1-drc-windows`` runs it, lists
+60 windows that hold one of the ECO's 199 cells (25 windows) or a routed segment of one of the 364 nets that reach them.
+On the release run's ECO'd top, the sign-off run's draw checked 34 of them.
+Two further draws (``signoff run --only drc --seed 1`` and ``--seed 2``, as
+``make drc-draws DRC_LEVELS=tdoa_top_eco1 DRC_SEEDS="1 2"`` runs them) on a
+GDS, DEF and partition GDS with the same sha256 sums passed, 3 of 3 items
+each, and ``scripts/drc_coverage.py --changed`` then gave::
+
+    drc coverage: 3 runs cover 378 of 1058 windows (35.7%) of the 451.440 x 226.800 um die, placed by the box of each window's vias
+    drc coverage: the runs cover 52 of the 60 changed windows (86.7%)
+
+Eight of the windows that the ECO touched were not checked by the deck; no
+further draw was run.

@@ -326,7 +326,7 @@ memories' typical-only timing views are estimates.
      - 34db51f
      - tdoa_top_eco1
      - SIGNOFF PASS at all three configurations; make signoff passed every
-       check (7,422 s)
+       check (7,411 s)
      - +12.1
      - 0
      - +1.6
