@@ -95,8 +95,9 @@ manifest (``runs/release-1.2.MANIFEST``). For each level you get:
 ``build/handoff/MANIFEST`` lists the sha256 of every file and the commit that
 built them; the release runs' manifests are kept as
 ``runs/release-1.3.MANIFEST`` and ``runs/release-1.2.MANIFEST``. The target
-loads each level's netlist, SPEF, Liberty and SDC in a fresh timing session in every mode and corner, and fails on an unmatched
-object or an unconstrained endpoint. That shows that the views load. It is not
+loads each level's netlist, SPEF, Liberty and SDC in a fresh timing session
+in every mode and corner, and fails on an unmatched object or an
+unconstrained endpoint. That shows that the views load. It is not
 a second sign-off. The integration notes tell you how to place, clock, power,
 test and time the block.
 

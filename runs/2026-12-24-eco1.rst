@@ -220,8 +220,8 @@ an empty folder and an empty ``HOME``, ran ``make THREADS=8 signoff``: exit
 The ECO'd top's figures equal the validation build's (setup +12.111 ps,
 hold +1.622 ps, 112.22 mW; flat setup +12.1 ps at SS and hold at FF +2.1 ps
 on core_clk and +1.4 ps on ring_clk; static drop VDD 1.684%, VSS 1.469%).
-Every project check passed on the 1.2 levels and on the ECO'd top, with the figures given above; the rebuilt
-1.2 views matched the 1.2 manifest ("37 views of runs/release-1.2.MANIFEST, 0
+Every project check passed on the 1.2 levels and on the ECO'd top, with the
+figures given above; the rebuilt 1.2 views matched the 1.2 manifest ("37 views of runs/release-1.2.MANIFEST, 0
 failed: PASS"), and the equivalence of the ECO'd netlist with the 1.2 RTL was
 "disproved, as it must be". ``make THREADS=8 handoff`` then wrote and loaded
 the views of 1.3 (exit 0, 72 s; twelve load sessions PASS) with a manifest
@@ -262,16 +262,16 @@ Earlier attempts that did not give the record:
   ``--release`` run beside the tops' sign-off runs. The machine ran out of
   memory and stopped the 1.2 top's sign-off, and later that top's
   ``--release`` run (each top's run holds up to about 18 GB), so that run was
-  stopped and the record's run started from an empty
-  folder, with nothing beside the tops' runs. The two DRC draws, whose inputs
+  stopped and the record's run started from an empty folder, with nothing
+  beside the tops' runs. The two DRC draws, whose inputs
   have the same sha256 sums as the record's, are kept (next section).
 
 DRC windows of the ECO
 ----------------------
 
 ``scripts/eco_windows.py``, run as ``make eco1-drc-windows`` runs it, lists
-60 windows that hold one of the ECO's 199 cells (25 windows) or a routed segment of one of the 364 nets that reach them.
-On the release run's ECO'd top, the sign-off run's draw checked 34 of them.
+60 windows that hold one of the ECO's 199 cells (25 windows) or a routed
+segment of one of the 364 nets that reach them. On the release run's ECO'd top, the sign-off run's draw checked 34 of them.
 Two further draws (``signoff run --only drc --seed 1`` and ``--seed 2``, as
 ``make drc-draws DRC_LEVELS=tdoa_top_eco1 DRC_SEEDS="1 2"`` runs them) on a
 GDS, DEF and partition GDS with the same sha256 sums passed, 3 of 3 items

@@ -322,6 +322,19 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,883
      - 10,717
+   * - `ECO 1 (release 1.3) <2026-12-24-eco1.rst>`_, first release run
+     - 5edb5d4
+     - tdoa_top
+     - SIGNOFF FAIL in levels and record (68.2 mW, the partitions' power
+       missing), its run started before the partition's had ended; led to
+       34db51f; its build and figures were not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
    * - `ECO 1 (release 1.3) <2026-12-24-eco1.rst>`_, release run
      - 34db51f
      - tdoa_top_eco1
