@@ -640,6 +640,181 @@ search regions and are therefore estimates.
 ``make trunk-report`` prints the full table, one row per region and one per
 panel or ring clock, and fails on any miss of a limit above.
 
+Spare cells
+-----------
+
+From release 1.4 both levels hold spare cells, so that a later functional
+change can be made in the metal and via layers alone. The spares are added as
+an ECO on the routed databases of release 1.3 (the 1.2 partition and the
+ECO'd top), and nothing else in the layout moves.
+
+Module
+~~~~~~
+
+A spare module is a small group of cells placed together, with its own
+tie-high and tie-low cell. Its kinds follow the functions that the levels'
+final netlists of release 1.3 use most, and each takes the drive and
+threshold that the netlists use most for that function. Both levels use the
+same module, which ``spares/plan.json`` defines for the layout scripts and the
+spare check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+     - Reason
+   * - ``inv``
+     - INVx1, RVT
+     - 2
+     - high
+     - 6,558 in the partition and 11,883 at the top, the most used gate
+       after the flops and the top's buffers; an ECO also needs inverters to
+       change a polarity
+   * - ``buf``
+     - BUFx2, RVT
+     - 2
+     - low
+     - 26,443 buffers at the top, most of them BUFx2, for a new load or a
+       hold fix
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1, RVT
+     - 1 each
+     - high, low
+     - universal gates, so that any small function can be built
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1, RVT
+     - 1 each
+     - high
+     - the inverting complex gates of the netlists
+   * - ``oai22``
+     - OAI22x1, RVT
+     - 1
+     - low
+     - 1,185 at the top, the most used inverting complex gate
+   * - ``xor2``, ``xnor2``
+     - XOR2x2, XNOR2x2, RVT
+     - 1 each
+     - low, high
+     - parity, compare and arithmetic fixes (978 XOR and XNOR gates in the
+       partition, 2,683 at the top)
+   * - ``ao32``
+     - AO32x1, RVT
+     - 1
+     - high
+     - 2,837 in the partition and 6,816 at the top, the select pattern of the
+       register and capture muxes and the most used complex gate after the
+       partition's full adders
+   * - ``ao21``
+     - AO21x1, RVT
+     - 1
+     - low
+     - the next most used complex gate
+   * - ``sdfh``
+     - SDFHx1, RVT
+     - 2
+     - low (D, SE, SI and CLK)
+     - the scan flop type and drive of about 92% of each level's registers
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1, RVT
+     - 1 each
+     -
+     - the module's own constants
+
+A module holds 17 cells and 38 tied inputs. The top's spread-out logic sets
+its size: at 20 cells a module (two of each gate) the top's share would pass
+2%, so the two-input gates and the AO32 stand once. Neither the constraints
+nor the cell library sets a fanout or capacitance limit on a tie output, and
+each tie net stays inside its module, 17 to 21 inputs and a few microns of
+wire. Every input is tied, the flops' clock, scan enable and scan input
+included, so no spare toggles and no clock tree changes. Every output is left
+open. The spare flops are on no scan chain, and the chains keep the
+membership and order of release 1.3.
+
+Each cell is named by its module and kind, ``spare_mNN_KIND_I`` (for example
+``spare_m07_nand2_1``), the ties ``spare_mNN_tiehi_1`` and
+``spare_mNN_tielo_1``, and their nets ``spare_mNN_hi`` and ``spare_mNN_lo``,
+so that an ECO script finds the nearest spare of a kind by query. Every spare
+and tie cell is fixed in place and set ``dont_touch``.
+
+Grid
+~~~~
+
+Every placed standard cell of a level's own logic must lie within 30 um of a
+spare gate and of a spare flop, measured as the Manhattan distance between
+cell centres. The modules stand on a checkerboard. The core is cut into
+columns and rows of at most 25 um (``pitch_um``), grid points stand on every
+crossing of those lines, the core's edges included, and a module takes every
+other point. No point of the core is then farther than the larger of the two
+pitches from a module point. The search for each module's free sites (see
+below) spreads its cells around the point, so every own cell is held to
+26.5 um of a module point, which leaves 3.5 um (``spread_um``) for the cells.
+
+The grid is found by query. The script cuts the rows into free segments,
+taking out every macro and partition with its 2 um keep-out, every placement
+blockage and both bus stage fences. A grid point whose nearest free segment
+is more than a quarter pitch away is dropped. The script then measures every
+own cell against the module points, and while any cell is beyond 26.5 um
+(fence and channel cells, mostly), it adds a module for the westmost of them,
+at the free place within reach of that cell that reaches the most cells
+still left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Grid
+     - Own cells
+     - Modules
+     - Spare and tie cells
+     - Share
+   * - ``tdoa_panel``
+     - 94.18 x 91.26
+     - 4 x 4 pitches, 23.54 x 22.82 um
+     - 27,703
+     - 13, all on the grid
+     - 221
+     - 0.80%
+   * - ``tdoa_top``
+     - 449.28 x 224.64
+     - TOPGRID
+     - 78,759
+     - TOPMODULES
+     - TOPCELLS
+     - TOPSHARE
+
+The share must stay between 0.5% and 2% of each level's own placed standard
+cells, with fill, taps and the spares themselves aside, and the placement
+script stops before it builds anything if the share is outside. The
+partition's spares are in every panel, because the four panels are instances
+of one master. The figures in the table come from the release 1.4 build
+(run record "Release 1.4"), and the spare check (``scripts/spare_check.py``)
+measures them again on each final DEF.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires and clock trunks whenever it routes, and
+the margins of release 1.3 are a few picoseconds (hold +1.6 ps, setup
++12.1 ps, 3 ps at each end of the bus stage window). So no wire of the start
+layout is routed again, and the spares must fit under it. Each spare takes
+the free sites nearest to its module's point, widest cell first, where no
+start cell stands and no signal wire or via of the start layout covers M2
+over the row (with 72 nm of clearance). A spare then has free M2 for its own
+pin access, and the flops, whose pins and obstructions include M2 shapes,
+short no held wire. No start cell moves, and the script stops if one does or
+if any own cell ends up beyond 30 um of a placed spare gate or flop.
+
+The tie nets are routed in a session of their own on M2 and M3, in which
+every other net is held as special wiring, and their wiring is then copied
+into the placed layout. Every other net keeps its wiring exactly. On the
+partition the 26 tie nets routed with no violation, and the spares ended at
+most 8.0 um from their module points while no own cell was farther than
+24.4 um from a spare flop.
+
 Checking the floorplan
 ----------------------
 
