@@ -507,3 +507,4 @@ hold-causes:
 
 # ECO 1 (release 1.3) on the routed 1.2 top
 include eco/eco1.mk
+include spares/spares.mk
