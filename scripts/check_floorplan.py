@@ -2,6 +2,7 @@
 """Floorplan and scan targets of a placed level"""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -198,14 +199,20 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed or finished DEF, whose fill is not counted (default build/LEVEL/place.def)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL.tcl)")
     parser.add_argument("--panel-lef", default="build/tdoa_panel/tdoa_panel.lef")
+    parser.add_argument("--spare-plan", default="spares/plan.json", help="names and ties of the spare cells")
     arguments = parser.parse_args()
     level = arguments.level
     def_file = arguments.def_file or f"build/{level}/place.def"
     settings_file = arguments.settings or f"flow/{level}.tcl"
     result = Result()
 
-    print(f"check_floorplan: reading {settings_file} and {def_file}", flush=True)
+    print(f"check_floorplan: reading {settings_file}, {def_file} and {arguments.spare_plan}", flush=True)
     settings = read_settings(settings_file)
+    try:
+        spare_plan = read_spare_plan(arguments.spare_plan)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"check_floorplan: FAIL, cannot read the spare plan {arguments.spare_plan}: {error!r}", flush=True)
+        return 1
     masters = {}
     for lef in PLATFORM_LEFS:
         read_lef(os.path.join(PLATFORM, lef), masters)
@@ -332,7 +339,7 @@ def main():
     if level == "tdoa_top":
         check_top(result, design, masters, settings, outlines, die)
 
-    check_scan(result, design, masters, settings)
+    check_scan(result, design, masters, settings, spare_plan)
 
     print(f"check_floorplan: {level}: {result.count} checks, {len(result.failed)} failed", flush=True)
     return 1 if result.failed else 0
@@ -446,7 +453,38 @@ def net_of_output(design, masters, instance):
     return None
 
 
-def check_scan(result, design, masters, settings):
+def read_spare_plan(path):
+    """Name pattern of the spare flops, and the tie net, cell and pin that each flop kind sits on"""
+    plan = json.load(open(path))
+    ties = {}
+    for kind in plan["kinds"]:
+        if kind["flop"]:
+            tie = plan["ties"][kind["tie"]]
+            ties[kind["kind"]] = (kind["tie"], tie["kind"], tie["master"], tie["pin"], tie["net"])
+    if not plan["prefix"] or not ties:
+        raise ValueError("no spare prefix or no spare flop kind")
+    pattern = re.compile(rf"^{re.escape(plan['prefix'])}(\d+)_({'|'.join(map(re.escape, ties))})_\d+$")
+    return {"prefix": plan["prefix"], "ties": ties, "pattern": pattern}
+
+
+def spare_fault(design, drivers, pin_of, spare_plan, flop):
+    """Why a flop named as a spare is not held off the chains, or None when SE and SI are on its module's tie net"""
+    module, kind = spare_plan["pattern"].match(flop).groups()
+    polarity, tie_kind, tie_master, tie_pin, tie_net = spare_plan["ties"][kind]
+    net = f"{spare_plan['prefix']}{module}_{tie_net}"
+    tie = f"{spare_plan['prefix']}{module}_{tie_kind}_1"
+    for pin in ("SE", "SI"):
+        if pin_of.get((flop, pin)) != net:
+            return f"{flop} has {pin} on {pin_of.get((flop, pin))}, not on its module's tie-{polarity} net {net}"
+    driver = drivers.get(net)
+    master = design["components"].get(tie, {}).get("master")
+    if driver != (tie, tie_pin) or master != tie_master:
+        source = f"{driver[0]}/{driver[1]} ({design['components'].get(driver[0], {}).get('master')})" if driver else "nothing"
+        return f"{flop} has SE and SI on {net}, which is driven by {source}, not by {tie}/{tie_pin} ({tie_master})"
+    return None
+
+
+def check_scan(result, design, masters, settings, spare_plan):
     drivers, sinks = connections(design, masters)
     expected = settings["scan_chains"]
     if isinstance(expected, str):
@@ -498,8 +536,32 @@ def check_scan(result, design, masters, settings):
             result.check(f"scan balance {clock}", max(lengths) <= CHAIN_LIMIT and max(lengths) - min(lengths) <= CHAIN_SPREAD_LIMIT,
                          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, at most {CHAIN_LIMIT}, "
                          f"within {CHAIN_SPREAD_LIMIT} of each other")
-    loose = scan_flops - chained
-    result.check("scan coverage", not loose, f"{len(chained)} of {len(scan_flops)} scan flops in a chain")
+
+    # Exempt the spare flops
+    # A flop is exempt only when it is named as a spare and its SE and SI sit on its own module's tie net,
+    # because the spare plan puts spare flops on no chain.
+    spares = set()
+    faults = []
+    for flop in sorted(scan_flops - chained):
+        if spare_plan["pattern"].match(flop):
+            fault = spare_fault(design, drivers, pin_of, spare_plan, flop)
+            if fault:
+                faults.append(fault)
+            else:
+                spares.add(flop)
+    loose = scan_flops - chained - spares
+    kinds = "/".join(sorted(spare_plan["ties"]))
+    detail = f"{len(chained)} of {len(scan_flops) - len(spares)} scan flops in a chain; "
+    if spares:
+        detail += (f"{len(spares)} spare flops exempt, named {spare_plan['prefix']}NN_{kinds}_I with SE and SI on their "
+                   f"module's tie net, as the spare plan puts spare flops on no chain")
+    else:
+        detail += "no spare flops"
+    if faults:
+        detail += f"; {len(faults)} named as spares but not exempt, such as " + "; ".join(faults[:3])
+    if loose:
+        detail += f"; off every chain: {', '.join(sorted(loose)[:3])}" + (", ..." if len(loose) > 3 else "")
+    result.check("scan coverage", not loose, detail)
 
 
 def buffered_sinks(design, masters, sinks, net):

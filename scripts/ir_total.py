@@ -12,9 +12,11 @@ ITEM = re.compile(r"^drop/(\w+)$")
 FIGURE = re.compile(r"^([0-9.]+) %")
 
 
-def rail_drops(report_path):
+def rail_drops(report_path, level):
     """Each rail's drop in percent from one level's sign-off report."""
     report = json.loads(Path(report_path).read_text())
+    if report.get("top") != level:
+        sys.exit(f"ir total: FAIL, {report_path} is a run of {report.get('top')}, not of {level}")
     check = report.get("checks", {}).get("ir")
     if check is None:
         sys.exit(f"ir total: {report_path} has no ir check")
@@ -35,17 +37,22 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, both levels together")
     parser.add_argument("--top-signoff", default="tdoa_top", help="sign-off run of the top, such as an ECO's")
+    parser.add_argument("--panel-signoff", default="tdoa_panel", help="sign-off run of the partition, such as a later release's")
     arguments = parser.parse_args()
 
     # Read each level's drop
+    # A missing run stops the check, and no other run stands in for it.
     levels = {}
+    runs = {"tdoa_top": arguments.top_signoff, "tdoa_panel": arguments.panel_signoff}
     for level in LEVELS:
-        run = arguments.top_signoff if level == "tdoa_top" else level
+        run = runs[level]
+        if not run or Path(run).name != run:
+            sys.exit(f"ir total: FAIL, {run!r} is not the name of a sign-off run of {level}")
         path = Path(arguments.build) / "signoff" / run / "report.json"
         if not path.exists():
-            sys.exit(f"ir total: {path} is missing; run the level's sign-off first")
-        levels[level] = rail_drops(path)
-        print(f"ir total: {level}: " + ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(levels[level].items())))
+            sys.exit(f"ir total: FAIL, no sign-off run {run} of {level}, {path} is missing")
+        levels[level] = rail_drops(path, level)
+        print(f"ir total: {level} ({run}): " + ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(levels[level].items())))
 
     # Add the levels per rail
     rails = set(levels["tdoa_top"]) | set(levels["tdoa_panel"])

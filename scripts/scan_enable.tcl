@@ -30,6 +30,73 @@ set_input_delay $input_delay -clock scan_en_launch [get_ports scan_en]
 puts [format "scan enable: %s final at %s, %s without the case analysis on scan_en, input delay %.0f ps, shift period %.0f ps%s" \
   $level $corner $shift_sdc $input_delay $period [expr {[info exists ::env(SHIFT_PERIOD)] ? " from SHIFT_PERIOD" : ""}]]
 
+# Read the spare flops' names and ties from the spare plan
+# A spare flop is on no chain and holds its scan enable on its own module's tie net, so it is
+# counted apart from the pins that scan_en must reach. Python reads the plan, because the layout
+# tool's Tcl has no JSON package.
+set spare_plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "spares/plan.json"}]
+if {![file exists $spare_plan]} {
+  puts "scan enable: FAIL, missing $spare_plan"
+  exit 1
+}
+set plan_reader {
+import json, sys
+plan = json.load(open(sys.argv[1]))
+print(plan["prefix"])
+for kind in plan["kinds"]:
+    if kind["flop"]:
+        tie = plan["ties"][kind["tie"]]
+        print(kind["kind"], kind["tie"], tie["kind"], tie["master"], tie["pin"], tie["net"])
+}
+if {[catch {exec python3 -c $plan_reader $spare_plan} plan_lines]} {
+  puts "scan enable: FAIL, cannot read $spare_plan: $plan_lines"
+  exit 1
+}
+set plan_lines [split $plan_lines \n]
+set spare_prefix [lindex $plan_lines 0]
+set spare_ties [dict create]
+foreach line [lrange $plan_lines 1 end] {
+  lassign $line kind polarity tie_kind tie_master tie_pin tie_net
+  dict set spare_ties $kind [list $polarity $tie_kind $tie_master $tie_pin $tie_net]
+}
+if {$spare_prefix eq "" || [dict size $spare_ties] == 0} {
+  puts "scan enable: FAIL, $spare_plan names no spare prefix or no spare flop kind"
+  exit 1
+}
+set spare_pattern "^[string map {. \\.} $spare_prefix](\[0-9\]+)_([join [dict keys $spare_ties] |])_\[0-9\]+\$"
+
+# Check that a spare flop's scan enable is on its own module's tie net
+# Returns the reason when it is not, or an empty string.
+proc spare_enable_fault {inst module kind} {
+  global spare_prefix spare_ties
+  lassign [dict get $spare_ties $kind] polarity tie_kind tie_master tie_pin tie_net
+  set name [$inst getName]
+  set wanted_net $spare_prefix${module}_$tie_net
+  set wanted_tie $spare_prefix${module}_${tie_kind}_1
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    return "spare flop $name has its SE pin unconnected, not on $wanted_net"
+  }
+  if {[$net getName] ne $wanted_net} {
+    return "spare flop $name has SE on [$net getName], not on its module's tie-$polarity net $wanted_net"
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend drivers "port [$bterm getName]"
+  }
+  set wanted_driver "$wanted_tie/$tie_pin ($tie_master)"
+  if {$drivers ne [list $wanted_driver]} {
+    return "spare flop $name has SE on $wanted_net, which is driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}],\
+      not by $wanted_driver alone"
+  }
+  return ""
+}
+
 # Walk the scan_en tree to its loads
 # The tree holds only buffers and inverters, so any other load is reported and stops the check.
 set block [ord::get_db_block]
@@ -62,9 +129,28 @@ while {[llength $nets] > 0} {
     }
   }
 }
+
+# Count every scan flop and gate in the level, the spare flops apart
+set all_enables 0
+set spare_enables 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SE] ne "NULL" && ([string match ICG* [$master getName]] || [$master findMTerm CLK] ne "NULL")} {
+    if {![string match ICG* [$master getName]] && [regexp $spare_pattern [$inst getName] -> module kind]} {
+      incr spare_enables
+      set fault [spare_enable_fault $inst $module $kind]
+      if {$fault ne ""} {
+        lappend spare_faults $fault
+      }
+      continue
+    }
+    incr all_enables
+  }
+}
 puts "scan enable: [llength $enable_pins] enable pins ([expr {[llength $enable_pins] - [llength $gate_pins]}] scan flops,\
   [llength $gate_pins] clock gates),\
-  [llength $partition_pins] partition pins"
+  [llength $partition_pins] partition pins, $spare_enables spare flops counted apart"
 set failures 0
 foreach load $other_loads {
   puts "scan enable: FAIL, scan_en reaches $load, which is neither a scan enable nor a partition pin"
@@ -75,17 +161,18 @@ if {[llength $enable_pins] == 0} {
   exit 1
 }
 
-# Compare every scan flop and gate in the level with the pins found
-set all_enables 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master findMTerm SE] ne "NULL" && ([string match ICG* [$master getName]] || [$master findMTerm CLK] ne "NULL")} {
-    incr all_enables
-  }
-}
+# Compare the level's scan flops and gates with the pins found
 if {$all_enables != [llength $enable_pins]} {
-  puts "scan enable: FAIL, the level has $all_enables scan enable pins and scan_en reaches [llength $enable_pins]"
+  puts "scan enable: FAIL, the level has $all_enables scan enable pins besides its spare flops and scan_en reaches\
+    [llength $enable_pins]"
   incr failures
+}
+foreach fault [lrange $spare_faults 0 9] {
+  puts "scan enable: FAIL, $fault"
+}
+if {[llength $spare_faults] > 0} {
+  puts "scan enable: FAIL, [llength $spare_faults] of $spare_enables spare flops lack SE on their module's tie net from its own tie cell"
+  incr failures [llength $spare_faults]
 }
 
 # Read the transition limit of a pin from its Liberty file
@@ -226,5 +313,6 @@ if {$failures > 0} {
   puts "scan enable: FAIL, $failures misses on $level"
   exit 1
 }
-puts "scan enable: PASS on $level, worst arrival plus setup [format %.1f [lindex $arrivals 0 3]] ps\
+puts "scan enable: PASS on $level, [llength $enable_pins] enable pins on scan_en and $spare_enables spare flops\
+  on their module's tie net, worst arrival plus setup [format %.1f [lindex $arrivals 0 3]] ps\
   and worst transition [format %.1f [lindex $transitions 0 1]] ps against a [format %.0f $period] ps period"
