@@ -142,7 +142,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
 # Targets over both levels
-.PHONY: all synth ci-flow signoff clean
+.PHONY: all synth ci-flow signoff signoff-1.3 clean
 all: synth
 
 synth: $(addsuffix -synth,$(LEVELS))
@@ -150,10 +150,11 @@ synth: $(addsuffix -synth,$(LEVELS))
 # The partition through global placement, then its placed netlist against the RTL
 ci-flow: tdoa_panel-equivalence
 
-# Every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks of what the command does not measure. Release 1.2 is
-# rebuilt and its views are compared with its manifest; ECO 1 then starts
-# from the finished 1.2 top. The partition's sign-off run starts as soon as it
+# Releases 1.2 and 1.3: every level from the RTL to GDS, the sign-off command
+# on each, then the project's own checks of what the command does not measure.
+# Release 1.2 is rebuilt and its views are compared with its manifest; ECO 1
+# then starts from the finished 1.2 top. The release run of 1.4 (make signoff,
+# in spares/spares.mk) rebuilds both and proves their views instead. The partition's sign-off run starts as soon as it
 # is built and runs beside the top's build with half the threads. Both tops'
 # runs start only once it has ended, since a top's levels check and its power
 # read the partition's finished run; they then run side by side with half the
@@ -173,7 +174,7 @@ SIGNOFF_CHECKS := \
 SIGNOFF_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff-logs
 
-signoff:
+signoff-1.3:
 	@status=0; ecobuilt=1; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory tdoa_panel-finish || status=1; \
 	signoff run -j $(SIGNOFF_HALF) signoff/tdoa_panel.toml > $(SIGNOFF_LOGS)/tdoa_panel.log 2>&1 & panel=$$!; \
@@ -215,15 +216,18 @@ clean:
 HANDOFF_ROOT ?= $(BUILD_ROOT)/handoff
 HANDOFF_MODES := func shift
 
-# The release's views come from the ECO's folder, whose partition is the 1.2 build.
-# HANDOFF_SOURCE=$(BUILD_ROOT) writes the views of release 1.2.
-HANDOFF_SOURCE ?= $(BUILD_ROOT)/eco1
+# The release's views come from the spare ECO's folder, which holds both 1.4 levels.
+# HANDOFF_SOURCE=$(BUILD_ROOT)/eco1 writes the views of release 1.3, whose partition is the 1.2
+# build, and HANDOFF_SOURCE=$(BUILD_ROOT) those of release 1.2. A level's spare list is a view
+# wherever the source has one, and a source of 1.4 must have one.
+HANDOFF_SOURCE ?= $(BUILD_ROOT)/spares
+HANDOFF_SPARES := $(if $(filter $(BUILD_ROOT)/spares,$(HANDOFF_SOURCE)),1,0)
 
 .PHONY: handoff
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory trunk-plan TRUNK_BUILD=$(HANDOFF_SOURCE)/tdoa_top \
-	  TRUNK_PLAN=$(HANDOFF_SOURCE)/tdoa_top/trunk_plan.txt || status=1; \
+	  TRUNK_PANEL=$(HANDOFF_SOURCE)/tdoa_panel TRUNK_PLAN=$(HANDOFF_SOURCE)/tdoa_top/trunk_plan.txt || status=1; \
 	for level in $(LEVELS); do \
 	  echo "== $$level: hand-off views from $(HANDOFF_SOURCE)"; \
 	  build=$(HANDOFF_SOURCE)/$$level; \
@@ -233,6 +237,7 @@ handoff:
 	    $(foreach corner,$(CORNERS),$${level}_$(corner).lib:$${level}_$(corner).lib) \
 	    final.v:$$level.v final_pg.v:$${level}_pg.v final.spef:$$level.spef"; \
 	  if [ $$level = tdoa_top ]; then views="$$views trunk_plan.txt:tdoa_top_trunk_plan.txt"; fi; \
+	  if [ $(HANDOFF_SPARES) = 1 ] || [ -f $$build/$${level}_spares.txt ]; then views="$$views $${level}_spares.txt:$${level}_spares.txt"; fi; \
 	  for pair in $$views; do \
 	    if [ -f $$build/$${pair%%:*} ]; then \
 	      cp $$build/$${pair%%:*} $$out/$${pair##*:}; \
@@ -291,6 +296,13 @@ release-1.2-views:
 	python3 scripts/manifest_check.py $(BUILD_ROOT)/handoff-1.2 --manifest runs/release-1.2.MANIFEST \
 	  --undated runs/release-1.2-spef.sha256
 
+# Release 1.3 rebuilt by ECO 1 on the rebuilt 1.2 top, its views against the 1.3 manifest
+.PHONY: release-1.3-views
+release-1.3-views:
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(BUILD_ROOT)/eco1 HANDOFF_ROOT=$(BUILD_ROOT)/handoff-1.3
+	python3 scripts/manifest_check.py $(BUILD_ROOT)/handoff-1.3 --manifest runs/release-1.3.MANIFEST \
+	  --undated runs/release-1.3-spef.sha256
+
 # Four-state reset simulation and scan flush
 .PHONY: fourstate scan-flush
 fourstate:
@@ -316,6 +328,7 @@ scan-flush: $(BUILD_ROOT)/tdoa_panel/place.v $(BUILD_ROOT)/tdoa_top/place.v
 # writes the committed copy, and BUS_WINDOW="SS low high FF low high" holds the bus stages' flop
 # latency to a window in ps.
 TRUNK_BUILD ?= $(BUILD_ROOT)/tdoa_top
+TRUNK_PANEL ?= $(BUILD_ROOT)/tdoa_panel
 TRUNK_PLAN ?= $(TRUNK_BUILD)/trunk_plan.txt
 
 .PHONY: pin-order pin-order-check trunk-plan
@@ -330,7 +343,7 @@ trunk-plan:
 	@for corner in SS FF; do \
 	  echo "== tdoa_top: trunk plan at $$corner from $(TRUNK_BUILD)"; \
 	  log=$(TRUNK_BUILD)/trunk_plan_$$corner.log; \
-	  TOP_BUILD=$(TRUNK_BUILD) PANEL_BUILD=$(BUILD_ROOT)/tdoa_panel CORNER=$$corner TRUNK_PLAN=$(TRUNK_PLAN) \
+	  TOP_BUILD=$(TRUNK_BUILD) PANEL_BUILD=$(TRUNK_PANEL) CORNER=$$corner TRUNK_PLAN=$(TRUNK_PLAN) \
 	    $(if $(BUS_WINDOW),BUS_WINDOW="$(BUS_WINDOW)") \
 	    $(PNR) scripts/trunk_plan.tcl > $$log 2>&1; status=$$?; \
 	  grep "^trunk plan:" $$log; \

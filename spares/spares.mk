@@ -119,3 +119,108 @@ spare-check:
 	    --list $(SPARES_ROOT)/$$level/$${level}_spares.txt || status=1; \
 	done; \
 	exit $$status
+
+spare-check-faults:
+	python3 scripts/spare_faults.py --def $(SPARES_ROOT)/tdoa_panel/final.def --out $(SPARES_ROOT)/tdoa_panel/faults \
+	  --check tdoa_panel --plan spares/plan.json --placed $(SPARES_ROOT)/tdoa_panel/spares.txt \
+	  $(foreach lef,$(SPARES_LEFS),--lef $(lef))
+
+# Project checks of the 1.4 levels
+.PHONY: spares-scan-flush spares-trunk-report spares-trunk-plan spares-flat-timing spares-equivalence spares-checks
+
+spares-scan-flush:
+	@status=0; \
+	python3 scripts/scan_flush_spares.py --build $(SPARES_ROOT) --reference $(ECO1_ROOT) $(SPARES_LEVELS) || status=1; \
+	for level in $(SPARES_LEVELS); do \
+	  echo "== spares $$level: scan_en arrival and transition in shift"; \
+	  log=$(SPARES_ROOT)/$$level/scan_enable.log; \
+	  LEVEL=$$level BUILD=$(SPARES_ROOT)/$$level $(PNR) scripts/scan_enable.tcl > $$log 2>&1 || status=1; \
+	  grep "^scan enable:" $$log; \
+	  grep -q "^scan enable: PASS" $$log || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "spares scan-flush: PASS" || echo "spares scan-flush: FAIL"; \
+	exit $$status
+
+spares-trunk-report:
+	@echo "== spares tdoa_top: trunk report (flat)"
+	@TOP_BUILD=$(SPARES_ROOT)/tdoa_top PANEL_BUILD=$(SPARES_ROOT)/tdoa_panel TRUNK_SOURCE=flat TRUNK_STAGE=finish \
+	  $(PNR) scripts/trunk_report.tcl > $(SPARES_ROOT)/tdoa_top/trunk_report.log 2>&1; status=$$?; \
+	  sed -n '/^trunk report: .* reading/,$$p' $(SPARES_ROOT)/tdoa_top/trunk_report.log; \
+	  grep -q "^trunk report: PASS" $(SPARES_ROOT)/tdoa_top/trunk_report.log && [ $$status = 0 ]
+
+# Bus stage latency: the window of release 1.3
+spares-trunk-plan:
+	@$(MAKE) --no-print-directory trunk-plan TRUNK_BUILD=$(SPARES_ROOT)/tdoa_top TRUNK_PANEL=$(SPARES_ROOT)/tdoa_panel \
+	  BUS_WINDOW="$(ECO1_BUS_WINDOW)"
+
+spares-flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "== spares: flat timing, $$mode mode at $$corner"; \
+	    log=$(SPARES_ROOT)/tdoa_top/flat_timing_$${mode}_$$corner.log; \
+	    TOP_BUILD=$(SPARES_ROOT)/tdoa_top PANEL_BUILD=$(SPARES_ROOT)/tdoa_panel MODE=$$mode CORNER=$$corner \
+	      $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep "^flat timing:" $$log | tail -n +2; \
+	    grep -q "^flat timing: PASS" $$log || status=1; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && echo "spares flat-timing: PASS" || echo "spares flat-timing: FAIL"; \
+	exit $$status
+
+# Equivalence of each 1.4 final netlist with its RTL: the partition's 1.2 RTL, the top's patched 1.3 RTL
+spares-equivalence:
+	@echo "== spares tdoa_panel: equivalence of the final netlist with the RTL"
+	$(call equivalence,tdoa_panel,$(SPARES_ROOT)/tdoa_panel/final.v,$(SPARES_ROOT)/tdoa_panel/final_equivalence,$(CLOCKS_tdoa_panel),$(RTL_tdoa_panel),$(BUILD_ROOT)/tdoa_panel/stages)
+	@echo "== spares tdoa_top: equivalence of the final netlist with the patched RTL"
+	$(call equivalence,tdoa_top,$(SPARES_ROOT)/tdoa_top/final.v,$(SPARES_ROOT)/tdoa_top/final_equivalence,$(CLOCKS_tdoa_top),$(ECO1_RTL),$(ECO1_TOP)/stages)
+
+SPARES_CHECKS := \
+  "python3 scripts/check_floorplan.py tdoa_panel --def $(SPARES_ROOT)/tdoa_panel/final.def" \
+  "python3 scripts/check_floorplan.py tdoa_top --def $(SPARES_ROOT)/tdoa_top/final.def --panel-lef $(SPARES_ROOT)/tdoa_panel/tdoa_panel.lef" \
+  "$(MAKE) --no-print-directory eco1-fourstate" \
+  "$(MAKE) --no-print-directory spares-scan-flush" \
+  "$(MAKE) --no-print-directory spares-trunk-report" \
+  "$(MAKE) --no-print-directory spares-trunk-plan" \
+  "python3 scripts/pin_order.py --build $(SPARES_ROOT) --check $(SPARES_LEVELS)" \
+  "$(MAKE) --no-print-directory spares-flat-timing" \
+  "python3 scripts/ir_total.py --build $(BUILD_ROOT) --top-signoff tdoa_top_spares --panel-signoff tdoa_panel_spares" \
+  "$(MAKE) --no-print-directory spares-equivalence" \
+  "$(MAKE) --no-print-directory spare-check" \
+  "$(MAKE) --no-print-directory spare-check-faults" \
+  "$(MAKE) --no-print-directory spares-endpoints"
+
+spares-checks:
+	@status=0; \
+	for check in $(SPARES_CHECKS); do \
+	  echo "== spares check: $$check"; \
+	  eval $$check || { echo "spares check: FAIL in $$check"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "spares checks: every check passed" || echo "spares checks: FAIL"; \
+	exit $$status
+
+# Release 1.4 from a clean checkout
+# Releases 1.2 and 1.3 are rebuilt and their views proven equal to their manifests, in place of
+# their own sign-off runs (make signoff-1.3). The spares then go onto both levels. The partition's
+# sign-off run starts once it is built and runs beside the top's spare stages; the top's run
+# starts once it has ended, because the top's levels check and power read the partition's run.
+# SIGNOFF_RUN_FLAGS=--release makes both runs release runs.
+SIGNOFF_RUN_FLAGS ?=
+
+signoff:
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory tdoa_panel-finish tdoa_top-finish eco1 || status=1; \
+	$(MAKE) --no-print-directory release-1.2-views || { echo "signoff: FAIL, the 1.2 views differ from the 1.2 manifest"; status=1; }; \
+	$(MAKE) --no-print-directory release-1.3-views || { echo "signoff: FAIL, the 1.3 views differ from the 1.3 manifest"; status=1; }; \
+	$(MAKE) --no-print-directory spares-tdoa_panel || status=1; \
+	signoff run -j $(SIGNOFF_HALF) $(SIGNOFF_RUN_FLAGS) signoff/tdoa_panel_spares.toml > $(SIGNOFF_LOGS)/tdoa_panel_spares.log 2>&1 & panel=$$!; \
+	$(MAKE) --no-print-directory spares-tdoa_top || status=1; \
+	wait $$panel || status=1; \
+	cat $(SIGNOFF_LOGS)/tdoa_panel_spares.log; \
+	signoff run -j $(THREADS) $(SIGNOFF_RUN_FLAGS) signoff/tdoa_top_spares.toml > $(SIGNOFF_LOGS)/tdoa_top_spares.log 2>&1; top=$$?; \
+	cat $(SIGNOFF_LOGS)/tdoa_top_spares.log; \
+	[ $$top = 0 ] || status=1; \
+	echo "== signoff: project checks of the 1.4 levels"; \
+	$(MAKE) --no-print-directory spares-checks || { echo "signoff: FAIL in the checks of the 1.4 levels"; status=1; }; \
+	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \
+	exit $$status
