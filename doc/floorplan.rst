@@ -780,11 +780,11 @@ still left.
      - 0.80%
    * - ``tdoa_top``
      - 449.28 x 224.64
-     - TOPGRID
+     - 18 x 9 pitches, 24.96 x 24.96 um
      - 78,759
-     - TOPMODULES
-     - TOPCELLS
-     - TOPSHARE
+     - 79, of which 22 added (38 grid points dropped as blocked)
+     - 1,343
+     - 1.71%
 
 The share must stay between 0.5% and 2% of each level's own placed standard
 cells, with fill, taps and the spares themselves aside, and the placement
@@ -802,18 +802,38 @@ the margins of release 1.3 are a few picoseconds (hold +1.6 ps, setup
 +12.1 ps, 3 ps at each end of the bus stage window). So no wire of the start
 layout is routed again, and the spares must fit under it. Each spare takes
 the free sites nearest to its module's point, widest cell first, where no
-start cell stands and no signal wire or via of the start layout covers M2
-over the row (with 72 nm of clearance). A spare then has free M2 for its own
-pin access, and the flops, whose pins and obstructions include M2 shapes,
-short no held wire. No start cell moves, and the script stops if one does or
-if any own cell ends up beyond 30 um of a placed spare gate or flop.
+start cell stands, no gap of one site is left beside a cell, and no signal
+wire or via of the start layout lies on M2 in the part of the row that the
+spare needs (with 72 nm of clearance in x). A flop needs the band of its own
+M2 shapes with 18 nm of spacing, which depends on the row's orientation. Any
+other spare needs the whole row between the rails, so that its M1 pins have
+free M2 above them. A module looks within 6 um of its point first, then
+within 9, 12 and 18 um. No start cell moves, and the script stops if one does
+or if any own cell ends up beyond 30 um of a placed spare gate or flop.
 
 The tie nets are routed in a session of their own on M2 and M3, in which
 every other net is held as special wiring, and their wiring is then copied
-into the placed layout. Every other net keeps its wiring exactly. On the
-partition the 26 tie nets routed with no violation, and the spares ended at
-most 8.0 um from their module points while no own cell was farther than
-24.4 um from a spare flop.
+into the placed layout. Every other net keeps its wiring exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tie nets
+     - Router violations
+     - Farthest spare from its point
+     - Farthest own cell from a spare gate, a spare flop
+   * - ``tdoa_panel``
+     - 26
+     - 0
+     - 8.0 um
+     - 21.7 um, 24.4 um
+   * - ``tdoa_top``
+     - 158
+     - 0
+     - 21.2 um (module 68, in the channel above the partition row, whose M2
+       is full)
+     - 26.4 um, 29.5 um
 
 Checking the floorplan
 ----------------------

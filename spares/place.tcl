@@ -252,7 +252,9 @@ if {$share < $share_low || $share > $share_high} {
 
 # Collect the rows near the module points
 # Rows stand on a pitch of one site height from the lowest, so a row is found by its index.
-set search [expr {round(6 * $units)}]
+# A module first looks for free sites within 6 um of its point, and then within 9, 12 and 18 um.
+set searches [lmap distance {6 9 12 18} {expr {round($distance * $units)}}]
+set search [lindex $searches end]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_base [lindex $row_ys 0]
@@ -300,9 +302,10 @@ proc rows_under {y_low y_high} {
 }
 
 # Collect what each nearby row already holds
-# Cells take their sites, and every signal wire or via on M2 over a row's interior keeps spares
-# from the x range under it, because the held wiring is not routed again and a spare needs free
-# M2 for its own pin access (the flops also carry M2 shapes).
+# Cells take their sites, and every signal wire or via on M2 over a row is kept with its height in
+# the row. The held wiring is not routed again, so a spare needs the M2 over it free: a cell with
+# M2 shapes (the flops) the band of those shapes with spacing, any other cell the whole row
+# between the rails, for its own pin access.
 set taken {}
 set wired {}
 foreach inst [$block getInsts] {
@@ -316,6 +319,39 @@ foreach inst [$block getInsts] {
 }
 set clearance 72
 set rail_band 20
+set spacing 18
+
+# Band of M2 in a row that a master needs free, for each row orientation
+proc m2_band {master orient} {
+  global rail_band spacing row_height band_cache
+  set key "[$master getName] $orient"
+  if {[info exists band_cache($key)]} {
+    return $band_cache($key)
+  }
+  set low inf
+  set high -inf
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  if {$low == inf} {
+    set band [list $rail_band [expr {$row_height - $rail_band}]]
+  } else {
+    set low [expr {max($low - $spacing, 0)}]
+    set high [expr {min($high + $spacing, $row_height)}]
+    set band [expr {$orient in {MX R180} ? [list [expr {$row_height - $high}] [expr {$row_height - $low}]] : [list $low $high]}]
+  }
+  set band_cache($key) $band
+  return $band
+}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set wire_shapes 0
@@ -335,8 +371,11 @@ foreach net [$block getNets] {
     if {![near_module [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
     incr wire_shapes
     foreach y_row [rows_under [$box yMin] [$box yMax]] {
-      if {[$box yMax] > $y_row + $rail_band && [$box yMin] < $y_row + $row_height - $rail_band} {
-        dict lappend wired $y_row [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      set relative_low [expr {max([$box yMin] - $y_row, 0)}]
+      set relative_high [expr {min([$box yMax] - $y_row, $row_height)}]
+      if {$relative_high > $relative_low} {
+        dict lappend wired $y_row [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
+          $relative_low $relative_high]
       }
     }
   }
@@ -345,9 +384,11 @@ puts "spares: [dict size $rows_near] rows near modules, $wire_shapes M2 wire sha
 
 # Find the free place for a cell nearest to a point
 # A place must be inside a free row segment, clear of cells and M2 wiring, and leave no gap of a
-# single site to a neighbouring cell.
-proc free_place {x_target y_target width} {
-  global rows_near taken wired full_segments site_width row_height search row_base
+# single site to a neighbouring cell. Only the stretch of each row within the search distance is
+# read, and its ends count as cells.
+proc free_place {x_target y_target master search} {
+  global rows_near taken wired full_segments site_width row_height row_base
+  set width [$master getWidth]
   set best ""
   set best_cost inf
   foreach y_row [rows_under [expr {$y_target - $search}] [expr {$y_target + $search}]] {
@@ -355,10 +396,33 @@ proc free_place {x_target y_target width} {
     set row_cost [expr {abs($y_row - $y_target)}]
     if {$row_cost > $search || $row_cost >= $best_cost} continue
     lassign [dict get $rows_near $y_row] row_x_low row_x_high orient
-    set cells [expr {[dict exists $taken $y_row] ? [lsort -integer -index 0 [dict get $taken $y_row]] : {}}]
-    set wires [expr {[dict exists $wired $y_row] ? [dict get $wired $y_row] : {}}]
+    lassign [m2_band $master $orient] band_low band_high
+    # Keep only what lies within the search distance in x
+    set window_low [expr {$x_target - $search - $width}]
+    set window_high [expr {$x_target + $search + $width}]
+    set cells {}
+    if {[dict exists $taken $y_row]} {
+      foreach cell [dict get $taken $y_row] {
+        if {[lindex $cell 1] >= $window_low && [lindex $cell 0] <= $window_high} {
+          lappend cells $cell
+        }
+      }
+      set cells [lsort -integer -index 0 $cells]
+    }
+    set wires {}
+    if {[dict exists $wired $y_row]} {
+      foreach wire [dict get $wired $y_row] {
+        if {[lindex $wire 1] >= $window_low && [lindex $wire 0] <= $window_high && \
+            [lindex $wire 3] > $band_low && [lindex $wire 2] < $band_high} {
+          lappend wires $wire
+        }
+      }
+    }
     foreach segment [expr {[dict exists $full_segments $y_row] ? [dict get $full_segments $y_row] : {}}] {
       lassign $segment segment_low segment_high
+      if {$segment_high < $window_low || $segment_low > $window_high} continue
+      set segment_low [expr {max($segment_low, $window_low)}]
+      set segment_high [expr {min($segment_high, $window_high)}]
       # Free intervals between cells inside the segment
       set gaps {}
       set cursor $segment_low
@@ -367,12 +431,12 @@ proc free_place {x_target y_target width} {
         if {$cell_high <= $cursor} continue
         if {$cell_low >= $segment_high} break
         if {$cell_low > $cursor} {
-          lappend gaps [list $cursor $cell_low [expr {$cursor > $segment_low}] 1]
+          lappend gaps [list $cursor $cell_low 1 1]
         }
         set cursor [expr {max($cursor, $cell_high)}]
       }
       if {$cursor < $segment_high} {
-        lappend gaps [list $cursor $segment_high [expr {$cursor > $segment_low}] 0]
+        lappend gaps [list $cursor $segment_high 1 1]
       }
       foreach gap $gaps {
         lassign $gap gap_low gap_high cell_left cell_right
@@ -468,9 +532,13 @@ foreach site $sites {
   set order [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $members]
   foreach inst $order {
     set width [[$inst getMaster] getWidth]
-    set place [free_place $x_point $y_point $width]
+    foreach distance $searches {
+      set place [free_place $x_point $y_point [$inst getMaster] $distance]
+      if {$place ne ""} break
+    }
     if {$place eq ""} {
-      error "spares: no free place within [expr {$search / $units}] um of module $module for [$inst getName]"
+      error [format "spares: no free place within %.0f um of module %d at (%.2f, %.2f) um for %s" \
+        [expr {double($search) / $units}] $module [expr {double($x_point) / $units}] [expr {double($y_point) / $units}] [$inst getName]]
     }
     lassign $place x y orient
     $inst setOrient $orient
