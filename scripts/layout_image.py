@@ -37,8 +37,8 @@ UNIT_COLORS = {
 OTHER_UNIT = "#ced4da"
 PIN_COLORS = ["#4dabf7", "#ff8787", "#ffd43b", "#69db7c", "#da77f2", "#3bc9db", "#ffa94d", "#f783ac"]
 OTHER_PIN = "#dee2e6"
-MARK_COLORS = {"patch": "#ff4dd2", "repair": "#69db7c", "resized": "#ffa94d"}
-MARK_TEXT = {"patch": "ECO cells", "repair": "ECO repair cells", "resized": "resized by the ECO"}
+MARK_COLORS = {"patch": "#ff4dd2", "repair": "#69db7c", "resized": "#ffa94d", "spare": "#4dabf7"}
+MARK_TEXT = {"patch": "ECO cells", "repair": "ECO repair cells", "resized": "resized by the ECO", "spare": "spare cells"}
 
 
 def color(name, alpha=255):

@@ -224,3 +224,34 @@ signoff:
 	$(MAKE) --no-print-directory spares-checks || { echo "signoff: FAIL in the checks of the 1.4 levels"; status=1; }; \
 	[ $$status = 0 ] && echo "signoff: every level and check passed" || echo "signoff: FAIL"; \
 	exit $$status
+
+# Layout pictures of the 1.4 levels with the spare cells ringed
+.PHONY: spares-image
+SPARES_IMAGE_LEVELS ?= $(SPARES_LEVELS)
+spares-image:
+	@for level in $(SPARES_IMAGE_LEVELS); do \
+	  build=$(SPARES_ROOT)/$$level; \
+	  awk -F'\t' 'NR > 2 {print "spare", $$1}' $$build/spares.txt > $$build/spare_marks.txt; \
+	  LEVEL=$$level BUILD=$$build DRAWING=$$build/layout_image.tsv MARK=$$build/spare_marks.txt \
+	    $(PNR) scripts/layout_image.tcl > $$build/image.log 2>&1 || { tail -20 $$build/image.log; exit 1; }; \
+	  pictures=$${level}_spares_layout.png:2000; \
+	  if [ $$level = tdoa_top ]; then pictures="$$pictures tdoa_top_spares_layout_small.png:900"; fi; \
+	  for picture in $$pictures; do \
+	    DRAWING=$$build/layout_image.tsv IMAGE=runs/$${picture%:*} WIDTH=$${picture#*:} \
+	      QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py >> $$build/image.log 2>&1 || \
+	      { tail -20 $$build/image.log; exit 1; }; \
+	  done; \
+	  grep "^layout image: \(wrote\|.*marked\)" $$build/image.log; \
+	done
+
+# DRC windows of the 1.4 top that a spare or ECO 1 touched, and how many of them the top's
+# sign-off run and its further draws (make drc-draws DRC_LEVELS=tdoa_top_spares) checked
+.PHONY: spares-drc-windows
+spares-drc-windows: | $(SPARES_ROOT)/tdoa_top/finish.odb
+	{ cat $(ECO1_TOP)/eco_cells.txt; awk -F'\t' 'NR > 2 {print "spare", $$1}' $(SPARES_ROOT)/tdoa_top/spares.txt; } \
+	  > $(SPARES_ROOT)/tdoa_top/touched_cells.txt
+	$(PYTHON_EXE) scripts/eco_windows.py --def $(SPARES_ROOT)/tdoa_top/final.def --cells $(SPARES_ROOT)/tdoa_top/touched_cells.txt \
+	  --out $(SPARES_ROOT)/tdoa_top/touched_windows.txt
+	$(PYTHON_EXE) scripts/drc_coverage.py --changed $(SPARES_ROOT)/tdoa_top/touched_windows.txt \
+	  --missing $(SPARES_ROOT)/tdoa_top/drc_missing.txt \
+	  $(BUILD_ROOT)/signoff/tdoa_top_spares $$(ls -d $(DRC_ROOT)/tdoa_top_spares-*/ 2>/dev/null)
