@@ -1,8 +1,6 @@
 # Power by group and flavour
 
 puts "power groups: written by scripts/power_groups.tcl"
-source flow/platform.tcl
-source flow/$level.tcl
 
 proc need {file} {
   if {![file exists $file]} {
@@ -10,6 +8,27 @@ proc need {file} {
     exit 1
   }
   return $file
+}
+
+# Check the partition's views at the top
+# PANEL_BUILD names the partition's build, by default the one beside the level's. Its views are
+# checked before the design is read, so that a missing build stops here and no other is read.
+if {$::env(LEVEL) eq "tdoa_top"} {
+  set partition_build [expr {[info exists ::env(PANEL_BUILD)] ? $::env(PANEL_BUILD) : "[file dirname $::env(BUILD)]/tdoa_panel"}]
+  set partition_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+  if {![file isdirectory $partition_build]} {
+    puts "power groups: FAIL, no partition build at $partition_build[expr {[info exists ::env(PANEL_BUILD)] ? " (PANEL_BUILD)" : ""}]"
+    exit 1
+  }
+  need $partition_build/tdoa_panel.lef
+  need $partition_build/tdoa_panel_$partition_corner.lib
+  puts "power groups: the partition's views are read from $partition_build"
+}
+source flow/platform.tcl
+source flow/$level.tcl
+if {$level eq "tdoa_top" && $panel_build ne $partition_build} {
+  puts "power groups: FAIL, the partition's views were read from $panel_build, not from $partition_build"
+  exit 1
 }
 
 set activity_file [need $::env(ACTIVITY)]
@@ -83,6 +102,9 @@ proc add {key values} {
 
 set clock_drivers [clock_net_drivers $block]
 
+# Read the spares' name prefix from the plan
+set spare_prefix [exec python3 -c {import json; print(json.load(open("spares/plan.json"))["prefix"])} 2>@1]
+
 set failed 0
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
@@ -101,7 +123,9 @@ foreach inst [get_cells *] {
     set flavour macro
   } else {
     regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
-    if {[string match ICG* $master] || [dict exists $clock_drivers [$odb_inst getName]]} {
+    if {[string match $spare_prefix* $name]} {
+      set group spares
+    } elseif {[string match ICG* $master] || [dict exists $clock_drivers [$odb_inst getName]]} {
       set group "clock network"
     } elseif {[$odb_master findMTerm CLK] ne "NULL"} {
       set group registers
@@ -118,6 +142,19 @@ foreach inst [get_cells *] {
 if {$failed > 0} {
   puts "power groups: FAIL, $failed instances without power"
   exit 1
+}
+
+# Tell where the spares stand
+# The spares' ties and flops are taken ahead of every other group, so each cell still counts once.
+if {[info exists count(group:spares)]} {
+  puts "power groups: $level $corner spares are the $count(group:spares) cells named $spare_prefix*, counted in no other group"
+  puts [format "power groups: %s %s spares leakage %.3f uW total %.3f uW" $level $corner \
+    [expr {1e6 * $total(group:spares,leakage)}] [expr {1e6 * $total(group:spares,total)}]]
+} else {
+  puts "power groups: $level $corner has no spares, no cell is named $spare_prefix*"
+}
+if {$level eq "tdoa_top"} {
+  puts "power groups: $level $corner counts no spares of the partitions, whose own reading gives them"
 }
 
 foreach key [lsort [array names count]] {

@@ -107,6 +107,22 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
 }
 
+# Name the cell or port that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return "port [$bterm getName]"
+    }
+  }
+  return "no driver"
+}
+
 # Read the partition's insertion table from its view
 proc view_insertion {kind slew} {
   global panel_build corner clock_port view_tables
@@ -190,13 +206,14 @@ foreach {pattern direction} {bus_in* forward bus_out* backward} {
 }
 
 # Walk the clock network from the pin and sort every sink into its region
-# sinks holds for each region a list of {pin arrival_low arrival_high register}.
+# sinks holds for each region a list of {pin arrival_low arrival_high register driver}.
 set sinks {}
 set gates {}
 set walk [list [list [[$block findBTerm $clock_port] getNet] ctrl]]
 while {[llength $walk] > 0} {
   lassign [lindex $walk 0] net region
   set walk [lrange $walk 1 end]
+  set driver [net_driver $net]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -219,7 +236,7 @@ while {[llength $walk] > 0} {
       set arrival [get_property $pin arrival_max_rise]
       set slew [get_property $pin slew_max_rise]
       regexp {([0-3])$} $name -> index
-      dict lappend sinks panel$index [list [pin_name $iterm] [expr {$arrival + [view_insertion min $slew]}] [expr {$arrival + [view_insertion max $slew]}] 0]
+      dict lappend sinks panel$index [list [pin_name $iterm] [expr {$arrival + [view_insertion min $slew]}] [expr {$arrival + [view_insertion max $slew]}] 0 $driver]
       dict set gates panel$index "$name (view)"
     } else {
       set sink_region $region
@@ -227,7 +244,7 @@ while {[llength $walk] > 0} {
         set sink_region bus
       }
       set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-      dict lappend sinks $sink_region [list [pin_name $iterm] $arrival $arrival [is_register $inst]]
+      dict lappend sinks $sink_region [list [pin_name $iterm] $arrival $arrival [is_register $inst] $driver]
     }
   }
 }
@@ -237,8 +254,45 @@ if {$source eq "view"} {
   puts "trunk report: gated share counts the top's own registers only, the partitions are read as views"
 }
 
+# Count the flops that no clock reaches
+# Spare flops have their clock pin tied low, so they are no sinks. Any other flop without a clock
+# would drop out of the skew unseen, and a spare flop on a clock would count as a sink, so both
+# are misses.
+set spare_prefix [exec python3 -c {import json; print(json.load(open("spares/plan.json"))["prefix"])} 2>@1]
+set clockless_spares 0
+set clockless_others {}
+set clocked_spares {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set spare [string match $spare_prefix* [lindex [split [$inst getName] /] end]]
+  set clocked [expr {[llength [get_property [get_pins [pin_name [$inst findITerm CLK]]] clocks]] > 0}]
+  if {$clocked && $spare} {
+    lappend clocked_spares [$inst getName]
+  } elseif {!$clocked && $spare} {
+    incr clockless_spares
+  } elseif {!$clocked} {
+    lappend clockless_others [$inst getName]
+  }
+}
+set clockless_scope [expr {$source eq "flat" ? "in the top and the partitions" : "in the top"}]
+puts "trunk report: flops without a clock $clockless_scope, left out of the sinks: [expr {$clockless_spares + [llength $clockless_others]}], spares ($spare_prefix*) among them: $clockless_spares"
+foreach name [lrange $clockless_others 0 9] {
+  puts "trunk report: no clock at $name/CLK"
+}
+foreach name [lrange $clocked_spares 0 9] {
+  puts "trunk report: a clock reaches the spare $name/CLK"
+}
+
 # Report each region
 set failures {}
+if {[llength $clockless_others] > 0} {
+  lappend failures "flops outside the spares without a clock: [llength $clockless_others]"
+}
+if {[llength $clocked_spares] > 0} {
+  lappend failures "spare flops on a clock: [llength $clocked_spares]"
+}
 set expected {cap0 cap1 cap2 cap3 ifft fit search panel0 panel1 panel2 panel3}
 foreach region $expected {
   if {![dict exists $sinks $region]} {
@@ -247,6 +301,7 @@ foreach region $expected {
 }
 set all_low 1e9
 set all_high -1e9
+set ends {}
 set gated_registers 0
 set ungated_registers 0
 puts [format "%-8s %7s %7s %7s %7s %9s %8s" region sinks min_ps max_ps skew_ps enable_ps gated]
@@ -256,12 +311,25 @@ foreach region [lsort [dict keys $sinks]] {
   set registers 0
   foreach sink [dict get $sinks $region] {
     lassign $sink pin arrival_low arrival_high register
-    set low [expr {min($low, $arrival_low)}]
-    set high [expr {max($high, $arrival_high)}]
+    if {$arrival_low < $low} {
+      set low $arrival_low
+      set earliest $sink
+    }
+    if {$arrival_high > $high} {
+      set high $arrival_high
+      set latest $sink
+    }
     incr registers $register
   }
-  set all_low [expr {min($all_low, $low)}]
-  set all_high [expr {max($all_high, $high)}]
+  lappend ends [list $region earliest $region $earliest] [list $region latest $region $latest]
+  if {$low < $all_low} {
+    set all_low $low
+    set block_earliest [list block earliest $region $earliest]
+  }
+  if {$high > $all_high} {
+    set all_high $high
+    set block_latest [list block latest $region $latest]
+  }
   set skew [expr {$high - $low}]
   set enable "-"
   set gated "-"
@@ -308,6 +376,21 @@ if {$block_skew > $block_skew_limit} {
 if {$share < $gated_share_limit} {
   lappend failures "gated share is [format %.1f $share]%"
 }
+
+# Name the sinks that set each skew
+# A partition read as a view is one sink, its core_clk pin, with the view's insertion added.
+puts [format "%-8s %-8s %7s  %s" skew end ps "sink and the leaf driver of its clock pin"]
+foreach end [concat $ends [list $block_earliest $block_latest]] {
+  lassign $end label kind region sink
+  lassign $sink pin arrival_low arrival_high register driver
+  set arrival [expr {$kind eq "earliest" ? $arrival_low : $arrival_high}]
+  set where [expr {$label eq "block" ? " in $region" : ""}]
+  if {[dict exists $gates $region] && [string match "* (view)" [dict get $gates $region]]} {
+    append where " through the view"
+  }
+  puts [format "%-8s %-8s %7.1f  %s%s from %s" $label $kind $arrival $pin $where $driver]
+}
+
 # Report the panel and ring clocks from the pin to every register
 # Only the flat reading sees the registers inside the partitions.
 if {$source eq "flat"} {

@@ -255,3 +255,21 @@ spares-drc-windows: | $(SPARES_ROOT)/tdoa_top/finish.odb
 	$(PYTHON_EXE) scripts/drc_coverage.py --changed $(SPARES_ROOT)/tdoa_top/touched_windows.txt \
 	  --missing $(SPARES_ROOT)/tdoa_top/drc_missing.txt \
 	  $(BUILD_ROOT)/signoff/tdoa_top_spares $$(ls -d $(DRC_ROOT)/tdoa_top_spares-*/ 2>/dev/null)
+
+# Power and leakage of each 1.4 level by group, the spares as a group of their own
+# The activity is the workload of each level's 1.4 sign-off run, so run the sign-off first.
+.PHONY: spares-power-groups
+spares-power-groups:
+	@status=0; \
+	for level in $(SPARES_LEVELS); do \
+	  for corner in $(POWER_CORNERS); do \
+	    echo "== spares $$level: power by group at $$corner"; \
+	    log=$(SPARES_ROOT)/$$level/power_groups_$$corner.log; \
+	    LEVEL=$$level BUILD=$(SPARES_ROOT)/$$level PANEL_BUILD=$(SPARES_ROOT)/tdoa_panel CORNER=$$corner \
+	      ACTIVITY=$(BUILD_ROOT)/signoff/$${level}_spares/activity/activity.tcl \
+	      $(PNR) scripts/power_groups.tcl > $$log 2>&1 || status=1; \
+	    grep "^power groups: $$level" $$log; \
+	    grep -q "^power groups: done" $$log || { grep "^power groups: FAIL" $$log || tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
