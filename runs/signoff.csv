@@ -13,6 +13,20 @@ tdoa_panel,setup_slack_ns,0.012314
 tdoa_panel,synth_cells,25684
 tdoa_panel,timed_endpoints,30432
 tdoa_panel,wire_length_um,92804.5
+tdoa_panel_spares,bench_occasion_cycles,8214
+tdoa_panel_spares,cell_area_um2,4999.88
+tdoa_panel_spares,core_area_um2,8594.5
+tdoa_panel_spares,die_area_um2,8999.71
+tdoa_panel_spares,excepted_endpoints,2448
+tdoa_panel_spares,exceptions,12
+tdoa_panel_spares,hold_slack_ns,0.004698
+tdoa_panel_spares,max_delays_ns,11.9584
+tdoa_panel_spares,period_ns,0.941176
+tdoa_panel_spares,power_mw,10.9886
+tdoa_panel_spares,setup_slack_ns,0.012314
+tdoa_panel_spares,synth_cells,25684
+tdoa_panel_spares,timed_endpoints,30432
+tdoa_panel_spares,wire_length_um,93020.3
 tdoa_top,bench_occasion_cycles,8214
 tdoa_top,cell_area_um2,10696.5
 tdoa_top,core_area_um2,100926
@@ -41,3 +55,17 @@ tdoa_top_eco1,setup_slack_ns,0.012111
 tdoa_top_eco1,synth_cells,49883
 tdoa_top_eco1,timed_endpoints,49444
 tdoa_top_eco1,wire_length_um,840479
+tdoa_top_spares,bench_occasion_cycles,8214
+tdoa_top_spares,cell_area_um2,10885.4
+tdoa_top_spares,core_area_um2,100926
+tdoa_top_spares,die_area_um2,102387
+tdoa_top_spares,excepted_endpoints,488
+tdoa_top_spares,exceptions,8
+tdoa_top_spares,hold_slack_ns,0.001659
+tdoa_top_spares,max_delays_ns,10.9412
+tdoa_top_spares,period_ns,0.941176
+tdoa_top_spares,power_mw,112.226
+tdoa_top_spares,setup_slack_ns,0.01211
+tdoa_top_spares,synth_cells,49883
+tdoa_top_spares,timed_endpoints,49444
+tdoa_top_spares,wire_length_um,841860
