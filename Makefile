@@ -222,12 +222,14 @@ HANDOFF_MODES := func shift
 # wherever the source has one, and a source of 1.4 must have one.
 HANDOFF_SOURCE ?= $(BUILD_ROOT)/spares
 HANDOFF_SPARES := $(if $(filter $(BUILD_ROOT)/spares,$(HANDOFF_SOURCE)),1,0)
+# The trunk plan names the partition's folder, which for release 1.3 is the 1.2 build itself.
+HANDOFF_PANEL := $(if $(filter $(BUILD_ROOT)/eco1,$(HANDOFF_SOURCE)),$(BUILD_ROOT)/tdoa_panel,$(HANDOFF_SOURCE)/tdoa_panel)
 
 .PHONY: handoff
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory trunk-plan TRUNK_BUILD=$(HANDOFF_SOURCE)/tdoa_top \
-	  TRUNK_PANEL=$(HANDOFF_SOURCE)/tdoa_panel TRUNK_PLAN=$(HANDOFF_SOURCE)/tdoa_top/trunk_plan.txt || status=1; \
+	  TRUNK_PANEL=$(HANDOFF_PANEL) TRUNK_PLAN=$(HANDOFF_SOURCE)/tdoa_top/trunk_plan.txt || status=1; \
 	for level in $(LEVELS); do \
 	  echo "== $$level: hand-off views from $(HANDOFF_SOURCE)"; \
 	  build=$(HANDOFF_SOURCE)/$$level; \
