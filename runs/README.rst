@@ -347,3 +347,51 @@ memories' typical-only timing views are estimates.
      - 0
      - 49,883
      - 10,717
+   * - `Release 1.4 <2026-12-25-release-1.4.rst>`_, first layout run
+     - 96ef22f
+     - tdoa_panel
+     - tie route stopped with 17 violations between held wiring and spares
+       placed by the detailed placer; led to b0f24d7
+     - \-
+     - \-
+     - \-
+     - 0
+     - 17
+     - 25,684
+     - \-
+   * - `Release 1.4 <2026-12-25-release-1.4.rst>`_, validation
+     - dabf883
+     - tdoa_panel_spares, tdoa_top_spares
+     - SIGNOFF PASS (partition, with ``--record``); top FAIL in levels only,
+       its run started while the partition's was redone
+     - +12.3, +12.1
+     - 0
+     - +4.7, +1.7
+     - 0
+     - 0
+     - 25,684, 49,883
+     - 5,000, 10,885
+   * - `Release 1.4 <2026-12-25-release-1.4.rst>`_, release runs of dabf883 and bd1b37d
+     - bd1b37d
+     - all
+     - stopped: no ``record`` rows (dabf883), then the 1.3 trunk plan's
+       header line (bd1b37d); figures not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - `Release 1.4 <2026-12-25-release-1.4.rst>`_, release run
+     - 2846b56
+     - tdoa_panel_spares, tdoa_top_spares
+     - SIGNOFF PASS at both, release bars; make signoff passed every check
+       (6,472 s)
+     - +12.3, +12.1
+     - 0
+     - +4.7, +1.7
+     - 0
+     - 0
+     - 25,684, 49,883
+     - 5,000, 10,885
