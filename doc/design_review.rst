@@ -13,7 +13,11 @@ pair drivers, by a reviewer who worked from the specification and the change
 alone. Rows E1 to E7 come from the review of the plan of ECO 1 (release 1.3),
 before the ECO was made, and rows F1 to F10 from a review of the ECO's patch
 and scripts by a reviewer who worked from the specification's change, the
-patch and the ECO's logs alone.
+patch and the ECO's logs alone. Rows L20 to L22 come from a reading of
+release 1.3, rows S1 to S5 from the review of the plan of release 1.4 (spare
+cells), and rows P1 to P8 from a review of the spare plan in the floorplan
+guide and of the spare scripts, before the first layout run, by a reviewer who
+worked from the specification, the floorplan guide and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +426,119 @@ patch and the ECO's logs alone.
        bench and checks need the default build folder.
      - ``make eco1-locked-bench`` and sign-off's ``bench`` in the default
        folder
+   * - L20
+     - medium
+     - The block has no spare cells, so any later fix changes the base
+       layers and needs a full mask set.
+     - Release 1.4 adds spare modules to both levels as a base-layer ECO on
+       the routed databases (floorplan guide, section Spare cells), with
+       ``[frozen]`` keeping placement, clock tree and logic.
+     - The spare check and the ``[frozen]`` figures of both 1.4
+       configurations (run record "Release 1.4")
+   * - L21
+     - low
+     - Three draws on the 1.3 GDS checked 52 of the 60 DRC windows that
+       ECO 1 touched.
+     - The 1.4 top's draws count every window that a spare or ECO 1 touched,
+       and the windows still unchecked are listed in ``signoff/pending``.
+     - The DRC section of the run record "Release 1.4"
+   * - L22
+     - low
+     - The README ran to 370 lines, and the block's state was spread over two
+       tables.
+     - The README opens with the design, one picture and one table of the
+       specification's targets against the current release; the history moved
+       to the release note.
+     - The README of release 1.4
+   * - S1
+     - high
+     - A plain detailed route moves neighbouring wires and clock trunks, and
+       the margins of 1.3 are a few picoseconds.
+     - The tie nets are routed alone in a session read from the DEF, with
+       every other net held as special wiring, and their wiring is spliced
+       into the placed DEF. Every endpoint is compared with 1.3 after the
+       route.
+     - ``nets_rerouted`` of both 1.4 configurations and ``make
+       spares-endpoints``
+   * - S2
+     - medium
+     - The scan enable check requires ``scan_en`` at every SE pin, so the
+       tied spare flops fail it.
+     - The spares' SE pins are counted apart and each must be on its own
+       module's tie-low net. The scan scripts that ECO 1's build reads are
+       unchanged; ``scripts/scan_flush_spares.py`` wraps the flush.
+     - ``make spares-scan-flush`` and the 1.3 views against their manifest
+   * - S3
+     - medium
+     - The 1.3 manifest holds only the dated sum of the top's SPEF, so the
+       rebuilt 1.3 views could never match.
+     - ``runs/release-1.3-spef.sha256`` holds the undated sums, written from
+       the hand-off of the 1.3 release run.
+     - ``make release-1.3-views`` in the 1.4 release run
+   * - S4
+     - low
+     - The added static drop and the power groups read the partition's run
+       from a fixed folder.
+     - Both take the partition's run or build as a parameter and fail when it
+       is missing.
+     - The added static drop in ``make spares-checks``
+   * - S5
+     - low
+     - An ``except`` entry for spare gates or ties matches no change and
+       fails the ``frozen`` check.
+     - Only the spare flops are listed.
+     - The ``frozen`` check of both 1.4 configurations
+   * - P1
+     - high
+     - At 20 cells a module the top's spares came to about 2.6% of its own
+       cells.
+     - The module has 17 cells, the grid has edge points and added modules
+       are chosen by the cells that they reach; the placement script stops
+       on a share outside 0.5% to 2%.
+     - The placement logs and the spare check of both levels
+   * - P2
+     - medium
+     - The guide claimed that no point was farther than one pitch from a
+       module, which fails at the core's edges, and its estimates were wrong.
+     - Grid points stand on the edges too, and the guide's table gives the
+       built figures.
+     - Floorplan guide, section Spare cells
+   * - P3
+     - high
+     - Nothing held the 30 um reach after legalization, and module points on
+       segment ends put cells into fences and keep-outs.
+     - Spares take free sites found by the script inside free segments, and
+       the script stops if any own cell is beyond 30 um of a placed spare
+       gate or flop.
+     - The placement logs and the spare check
+   * - P4
+     - high
+     - The tie route's violations, opens and congestion were never read.
+     - The routing session stops on any violation in the router's report or
+       on a tie net without wiring, and routes on M2 and M3 only.
+     - The route logs of both levels
+   * - P5
+     - medium
+     - The splice would keep a via of the new wiring that the placed DEF does
+       not define.
+     - The splice fails on any via that neither the placed DEF nor the
+       technology LEF defines.
+     - The route stage of both levels
+   * - P6
+     - medium
+     - The floorplan and scan checks count every SDFH as a chain flop.
+     - Spare flops are counted apart, only when named by the plan and tied.
+     - The floorplan check and ``make spares-scan-flush``
+   * - P7
+     - low
+     - Some of the guide's counts were wrong (buffers without the BUFx*f
+       cells, AO32 said to be the most used complex gate).
+     - Corrected from the 1.3 netlists.
+     - Floorplan guide, section Spare cells
+   * - P8
+     - low
+     - No check compared the start cells' places before and after, and a
+       tie master that the library lacks went unnoticed.
+     - The placement script stops if any start cell moved, or if a master is
+       missing.
+     - The placement logs of both levels

@@ -268,6 +268,41 @@ included, within 21.1 ps of that mean at SS and 9.2 ps at FF, against its
 limit of 47.1 ps. The farthest is a late stage 1 flop at SS and an early
 stage 2 flop at FF.
 
+Spare cells
+-----------
+
+From release 1.4 both levels hold spare cells, so that a later functional
+change can be made in the metal and via layers alone. The spare plan, with
+the contents of a spare module and the grid that places the modules, is
+derived in the floorplan guide, section Spare cells. The hand-off lists the
+spares of each level in ``tdoa_panel_spares.txt`` and ``tdoa_top_spares.txt``,
+beside that level's other views. Each line gives a spare's name, master, module, kind, the centre of the cell
+in um and its orientation. The partition's list is in the partition's own
+coordinates, and each of its spares is present in all four placed
+partitions.
+
+===============================  ================================================
+Object                           Name
+===============================  ================================================
+Spare cell                       ``spare_m<NN>_<kind>_<i>``, for module ``NN``
+                                 (two digits), a kind such as ``nand2`` or
+                                 ``sdfh``, and ``i`` from 1
+Tie cells of module ``NN``       ``spare_m<NN>_tiehi_1``, ``spare_m<NN>_tielo_1``
+Tie nets of module ``NN``        ``spare_m<NN>_hi``, ``spare_m<NN>_lo``
+===============================  ================================================
+
+Every spare input is tied to its module's tie-high or tie-low net, and every
+spare output is left open, so no spare toggles. The spare flops are on no
+scan chain, and their clock pin is tied as well, so the clock tree and the
+scan chains are those of release 1.3.
+
+A metal-only change may touch only the metal and via layers. It moves spare
+inputs from their tie nets to the logic, connects spare outputs to the logic,
+and may cut existing wires. It may not add, move or resize a cell. A change
+inside the partition reaches all four placed partitions, since they are
+instances of one layout. The release note gives what such a change keeps of
+release 1.4.
+
 Hand-off
 --------
 
@@ -288,6 +323,7 @@ Routed parasitics          ``tdoa_top.spef``                                    
 SDC per mode and corner    ``tdoa_top.func.SS.sdc`` to ``tdoa_top.shift.FF.sdc``     yes
 Pin order                  ``tdoa_top_pins.csv``                                     yes
 Scan chains                ``tdoa_top_scan_chains.txt``                              yes
+Spare cells (from 1.4)     ``tdoa_top_spares.txt``                                   yes
 Trunk plan                 ``tdoa_top_trunk_plan.txt``                               no
 Manifest                   ``MANIFEST``, each file's sha256 and the commit           yes
 =========================  ========================================================  =========
