@@ -112,13 +112,13 @@ the floorplan:
    * - Partition ports
      - Clock
      - Input and output delay
-   * - ``axis_*``, ``scan_in[0]``, ``scan_out[0]``
+   * - ``axis_*``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - ``pnl_clk``
      - 450
-   * - ``region_en``, ``cfg_*``, ``rd_*``, ``pnl_reset``, ``scan_in[1]``, ``scan_out[1]``
+   * - ``region_en``, ``cfg_*``, ``rd_*``, ``pnl_reset``, ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
      - 450
-   * - ``ring_rx_*``, ``ring_tx_*``, ``panel_index``, ``scan_in[2]``, ``scan_out[2]``
+   * - ``ring_rx_*``, ``ring_tx_*``, ``panel_index``, ``scan_in[4]``, ``scan_out[4]``
      - ``ring_clk``
      - 4,000
 

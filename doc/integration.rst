@@ -43,9 +43,10 @@ neighbours across the sample bus. Each ``pnl_clkN`` comes from panel n's
 low-PHY and is asynchronous to ``core_clk`` and to the other panels, and
 ``ring_clk`` is asynchronous to all of them. Every crossing lies inside the
 block and passes a two-stage synchronizer, so the chip needs no phase or
-frequency relation between these clocks. The specification gives no frequency
-range. The testbench ran the panel clocks up to 260 ppm fast with no FIFO
-overflow.
+frequency relation between these clocks. Each ``pnl_clkN`` must not be
+faster than ``core_clk``, and ``ring_clk`` must run at 100 MHz or more
+(interface guide, section Clocks and resets). The testbench ran the panel
+clocks up to 260 ppm fast with no FIFO overflow.
 
 The constraints set no input transition. They drive each clock pin from a
 ``BUFx8_ASAP7_75t_R`` (data inputs from a ``BUFx4_ASAP7_75t_R``) with an ideal

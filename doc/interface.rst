@@ -37,16 +37,21 @@ Clocks and resets
      - Active-low reset of the ``core_clk`` domain
    * - ``pnl_clk0`` to ``pnl_clk3``
      - in
-     - 983.04 MHz (1017.252 ps) sample clock of panel n, asynchronous to every other clock
+     - 983.04 MHz (1017.252 ps) sample clock of panel n, asynchronous to every
+       other clock. It must not be faster than ``core_clk``.
    * - ``pnl_rst_n0`` to ``pnl_rst_n3``
      - in
      - Active-low reset of panel n's domain
    * - ``ring_clk``
      - in
-     - 100 MHz register ring clock, asynchronous to every other clock
+     - 100 MHz register ring clock, asynchronous to every other clock. At
+       least 100 MHz, which the minimum reset length assumes.
    * - ``ring_rst_n``
      - in
      - Active-low reset of the ring domain
+
+The 18,000-cycle bound (section Occasion timing) holds at the stated
+frequencies.
 
 Every reset may be asserted and released at any time, alone or with others.
 Each reset is taken into every clock domain that it reaches through a
@@ -285,12 +290,16 @@ the armed symbol has already begun when the arm reaches it answers late at
 once.
 
 A descriptor of kind 2 or 3, or one whose ``tlast`` is not on its third beat,
-starts no occasion. It is answered by a single report beat with the descriptor's
-tag, the error flag set, every other flag clear (``weak`` too, whatever its
-``floor``) and ``rpt_tlast`` high.
+starts no occasion. A descriptor runs to its ``desc_tlast`` beat, so one of
+more or fewer than three beats is refused as a whole. It is answered by a
+single report beat with the descriptor's tag, the error flag set, every other
+flag clear (``weak`` too, whatever its ``floor``) and ``rpt_tlast`` high. Its
+bits 18:16 and 63:20 are 0. Until that beat is taken, ``desc_tready`` stays
+low.
 
-``desc_tready`` is high only when the twiddle table is loaded, ``CONTROL.enable``
-is 1, no occasion is in progress and the core domain is out of reset. A
+``desc_tready`` is high only when the twiddle table is loaded,
+``CONTROL.enable`` is 1 or a descriptor's first beat has been taken, no
+occasion is in progress and the core domain is out of reset. A
 descriptor that arrives during an occasion waits at the port until the
 occasion's last report beat has been taken.
 
@@ -323,13 +332,16 @@ Reports
      - ``tlast`` came before the 256th kept element
    * - 22
      - ``reset``
-     - ``pnl_rst_nN`` was asserted during the occasion
+     - Panel n's domain was in reset at some time between the acceptance of
+       the descriptor and the forming of this beat, one cycle before it is
+       offered
    * - 23
      - ``timeout``
      - The panel had not ended its capture within ``TIMEOUT`` cycles
    * - 24
      - ``overflow``
-     - The panel's FIFO dropped an element during the capture
+     - The panel's FIFO dropped an element during this capture, or the last
+       kept element of the panel's previous capture
    * - 25
      - ``span``
      - The panel has no calibration, or the sounding's elements lie outside
@@ -343,8 +355,8 @@ Reports
      - 0
    * - 47:32
      - ``delay``
-     - First-path delay, signed, in 1/128 profile bin, from -32 bins to
-       +224 bins
+     - First-path delay, signed, in 1/128 profile bin, from -32.5 bins to
+       +223.5 bins
    * - 63:48
      - ``peak``
      - Bits 31:16 of the delay profile's peak
@@ -401,8 +413,9 @@ it. A weak report is not counted as an error in ``OCCASIONS``, and
        squared (saturated)
 
 The 16 beats come in the order panel 0 chain 0, panel 0 chain 1, up to panel 3
-chain 3, with ``rpt_tlast`` on the last. A chain whose panel had an error keeps
-its earlier terms, and its report's fit fields are not defined.
+chain 3, with ``rpt_tlast`` on the last. A chain whose panel had an error when
+the fit started keeps its earlier terms, and its report's fit fields are not
+defined.
 
 The sounding report of a panel describes the first path: the first bin, in the
 delay window from bin -32 to bin +223, whose profile value reaches
@@ -420,10 +433,11 @@ An occasion is counted from the first element of its armed symbol on the
 earliest panel to the acceptance of its last report beat. With every panel
 stream valid in every cycle and ``rpt_tready`` high, any legal descriptor
 finishes within 18,000 core cycles. The capture of a panel ends when its 256th
-element, its ``tlast`` (short) or its late answer arrives, or when ``TIMEOUT``
-core cycles have passed since the partitions were armed. A panel that ends by
-time-out is disarmed before the occasion ends, so elements of the abandoned
-symbol never reach a later occasion.
+element, its ``tlast`` (short) or its late answer arrives, when ``TIMEOUT``
+core cycles have passed since the partitions were armed, or when
+``pnl_rst_nN`` puts panel n in reset, which ends its capture at once. A panel
+that ends by time-out is disarmed before the occasion ends, so elements of the
+abandoned symbol never reach a later occasion.
 
 Register ring
 -------------
@@ -462,11 +476,12 @@ enters.
        register's value in these bytes. A write passes them unchanged.
 
 A write takes effect within eight ``ring_clk`` cycles of the frame's last
-byte. A read returns a copy of the register that is at most eight ``ring_clk``
-cycles old. A node delays the ring by one cycle only, so it answers a read
-before it knows the frame's length: a read frame of another length still gets
-the answer bit and the register's value in its bytes 2 to 5, while a write
-frame of another length does nothing. A register number that a node does not
+byte. A write cut by a reset takes effect whole or not at all; a core reset
+leaves a core-domain register at its reset value. A read returns a copy of the
+register that is at most eight ``ring_clk`` cycles old. A node delays the ring
+by one cycle only, so it answers a read before it knows the frame's length: a
+read frame of another length still gets the answer bit and the register's value
+in its bytes 2 to 5, while a write frame of another length does nothing. A register number that a node does not
 have reads as 0, and a write to it does nothing, but the answer bit is still
 set.
 
@@ -497,8 +512,10 @@ set.
      - ``STATUS``
      - read
      - 0
-     - Bit 0 twiddles loaded, bit 1 occasion in progress, bits 7:4 panels
-       with kept calibration terms
+     - Bit 0 twiddles loaded. Bit 1 busy: from a descriptor's first beat
+       until its last report beat is taken, a refused descriptor included.
+       Bits 7:4 panels with kept calibration terms, set when a
+       calibration's fit ends, before its reports go out.
    * - 3
      - ``TIMEOUT``
      - read, write
@@ -509,14 +526,15 @@ set.
      - ``OCCASIONS``
      - read
      - 0
-     - Bits 15:0 occasions completed, bits 31:16 reports sent with the error
-       flag (both wrap)
+     - Bits 15:0 occasions completed, bits 31:16 report beats sent with the
+       error flag (a calibration panel in error counts four). Both wrap.
    * - 5
      - ``LAST_CYCLES``
      - read
      - 0
-     - Bits 19:0: core cycles from the acceptance of the last occasion's
-       descriptor to that of its last report beat
+     - Bits 19:0: core cycles from the taking of the descriptor's last beat
+       to the taking of the occasion's last report beat, saturating at
+       0xFFFFF. A refused descriptor leaves it unchanged.
 
 .. list-table:: Partition registers (nodes 1 to 4)
    :header-rows: 1
@@ -546,7 +564,11 @@ set.
      - ``PANEL_SYMBOL``
      - read
      - 0
-     - Bits 7:0 ``tuser`` of the last symbol that began, bit 8 armed
+     - Bits 7:0 ``tuser`` of the last symbol that began. Bit 8 armed: set
+       from the arm until the panel's capture ends (256th kept element,
+       ``tlast``, disarm or reset); a late answer leaves it clear.
+
+Bits that a register does not list read as 0, and writes to them are ignored.
 
 Where requests meet
 -------------------
@@ -574,9 +596,11 @@ Where requests meet
        synchronized reset asserted stay taken. No beat is taken or offered
        from then until the twiddle table is loaded again.
    * - A panel FIFO is full
-     - The element is dropped and counted, and the panel's report has the
-       ``overflow`` flag (and from 1.3 ``weak`` clear). With the clocks in their stated ranges this does not
-       happen.
+     - Only with ``pnl_clkN`` faster than ``core_clk``, outside its range.
+       The element is dropped and counted, and ``overflow`` goes with the
+       panel's next FIFO entry. When the dropped element is the capture's
+       last kept one, that capture ends by time-out and the flag is reported
+       with the panel's next capture.
    * - A panel FIFO is empty
      - The read side waits; the capture of that panel waits for it or for the
        time-out
@@ -597,7 +621,7 @@ Where requests meet
        report
    * - A panel answers late, short or by time-out in a calibration
      - That panel's four chains keep their earlier terms and span
-   * - ``pnl_rst_nN`` after panel n's calibration capture ended, while the
-       fit runs
-     - The panel's reports carry the ``reset`` flag, but the new terms are
-       kept, because they come from a complete capture
+   * - ``pnl_rst_nN`` during a calibration
+     - Before the fit starts, which waits for every panel's capture, the
+       panel keeps its earlier terms; from then on the new terms are kept.
+       The reports carry ``reset`` either way.

@@ -103,7 +103,8 @@ described above.
 ``panel_flags`` can set ``reset``, ``timeout`` and ``overflow`` for a panel.
 A sounding returns four beats and a calibration 16, with the last one marked.
 A refused descriptor returns the single error beat and leaves the kept terms
-alone. After a calibration only the panels with no flag take the new terms.
+alone. After a calibration only the panels with no flag take the new terms. A
+``reset`` flag given to the model stands for a reset before the fit.
 ``reset()`` does what ``core_rst_n`` does to the model's state.
 ``calibrated()``, ``status()`` and ``occasions_register()`` give the
 ``STATUS`` bits 7:4, ``STATUS`` with the twiddles loaded and no occasion in

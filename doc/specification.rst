@@ -147,8 +147,9 @@ in the model's self-test), against 8 LSB at 14 stages.
        I' = sat(rsh(x * K, 18), 16)
        Q' = sat(rsh(y * K, 18), 16)
 
-``K`` folds in 1/sqrt(2), so a full-scale element (32767, 32767) leaves the
-rotator within 16 bits at any angle, and every later sum fits its word.
+``K`` folds in 1/sqrt(2), so a full-scale element exceeds 16 bits by at most
+two LSB, at a few angles, where ``sat`` clamps it, and every later sum fits its
+word.
 
 Twiddle table
 ~~~~~~~~~~~~~
@@ -263,8 +264,10 @@ start ``s`` and comb ``m``, where the phase at subcarrier ``n = s + m k`` is
     b = sat(rdiv(beta, m) - rsh(2 c s, 12), 32)            2^-32 turn per subcarrier
     a = (alpha - b s - rsh(c s^2, 12)) mod 2^32            2^-32 turn
 
-A panel's four chains keep ``a``, ``b``, ``c``, ``s`` and ``m`` only when its
-calibration capture ended without a flag. The report fields are
+A panel's four chains keep ``a``, ``b``, ``c``, ``s`` and ``m`` only when the
+panel has no flag when the fit starts, which is after every panel's capture has
+ended. A later ``pnl_rst_nN`` sets ``reset`` on the panel's later report beats
+and keeps the new terms. The report fields are
 ``a >> 20``, ``sat(b >> 12, 16)`` and ``sat(c >> 16, 8)``.
 
 Conversion at arm

@@ -194,13 +194,14 @@ What is not covered
 
 * The synchronizers are simulated without metastability, so the third-edge
   case of every crossing is not exercised.
-* The specification gives no frequency range for the clocks. The bench uses
+* The interface guide allows each ``pnl_clkN`` up to the ``core_clk``
+  frequency and ``ring_clk`` from 100 MHz. The bench uses panel clock
   offsets of up to 260 ppm, and the FIFO overflow path (``overflow`` flag
   and counter) is never reached with legal clocks.
 * A ``PANEL_CTRL.clear`` that meets a counted event is not checked.
   ``LAST_CYCLES`` is checked only to within two cycles either side of the
-  span between the first and the last descriptor beat, because the interface
-  guide does not say which beat counts as the descriptor's acceptance.
+  span between the first and the last descriptor beat, not to the exact
+  count from the last beat that the interface guide gives.
 * Scan shift and the four-state reset simulation are separate scripts.
 
 Open misses are listed in ``signoff/pending``. In the top's sign-off of the
