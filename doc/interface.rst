@@ -481,9 +481,9 @@ leaves a core-domain register at its reset value. A read returns a copy of the
 register that is at most eight ``ring_clk`` cycles old. A node delays the ring
 by one cycle only, so it answers a read before it knows the frame's length: a
 read frame of another length still gets the answer bit and the register's value
-in its bytes 2 to 5, while a write frame of another length does nothing. A register number that a node does not
-have reads as 0, and a write to it does nothing, but the answer bit is still
-set.
+in its bytes 2 to 5, while a write frame of another length does nothing. A
+register number that a node does not have reads as 0, and a write to it does
+nothing, but the answer bit is still set.
 
 .. list-table:: Top registers (node 0)
    :header-rows: 1
